@@ -1,0 +1,32 @@
+include = "signoff/whitney_rbr.limits.toml"
+design = "designs/whitney_rbr.json"
+patience = 4
+
+[files]
+synth = "build/whitney_rbr/synth.v"
+odb = "build/whitney_rbr/final.odb"
+gds = "build/whitney_rbr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/whitney_rbr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/whitney_rbr_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "rbr_port"
+lef = "build/rbr_port/rbr_port.lef"
+gds = "build/rbr_port/final.gds"
+lib = { slow = "build/rbr_port/rbr_port_slow.lib", fast = "build/rbr_port/rbr_port_fast.lib" }
+
+[[macro]]
+name = "rbr_switch"
+lef = "build/rbr_switch/rbr_switch.lef"
+gds = "build/rbr_switch/final.gds"
+lib = { slow = "build/rbr_switch/rbr_switch_slow.lib", fast = "build/rbr_switch/rbr_switch_fast.lib" }
