@@ -326,7 +326,9 @@ flits in arrival order, and its head is injected into the ring of its own port.
    the slot holds anything else, the port stops watching. It also stops
    watching when the watched flit's ejection is granted. A reservation lasts
    from the due cycle at which the count reaches the threshold until the
-   port stops watching. An ``OBS_THRESHOLD`` of 0 turns the observer off.
+   port stops watching, and the switch sees it from the next cycle. The deny
+   count stops at 255. An ``OBS_THRESHOLD`` of 0 turns the observer off, and
+   an ``RTT`` of 0 counts as 256 cycles.
 6. **Throttle.** While a port holds a reservation for destination *D* (its
    preferred destination, class *c*), the switch grants another request into
    *D* only if *c* would still be admissible into *D* after that grant. A
@@ -338,9 +340,10 @@ flits in arrival order, and its head is injected into the ring of its own port.
    regardless.
 8. **Injection guarantee.** Each port counts the cycles in which it has a
    head in its head buffer and injects it only by a swap or not at all. An
-   injection outside a swap, or an empty head buffer, clears the count. When
-   the count reaches ``IG_THRESHOLD`` the port's ``ig_req`` is asserted, and
-   it stays asserted until the count is cleared. ``ig_req`` is registered at
+   injection outside a swap, or an empty head buffer, clears the count, which
+   stops at 65,535. When the count reaches ``IG_THRESHOLD`` the port's
+   ``ig_req`` is asserted, and it stays asserted until the count is cleared.
+   An ``IG_THRESHOLD`` of 0 asserts it in every counted cycle. ``ig_req`` is registered at
    the top, so the pin follows the port's request one cycle later.
 
 Rules 4 and 8 differ from the technical report. The report's swap needs free
@@ -401,7 +404,7 @@ is sampled high again. Reset must last at least 4 cycles.
      - Keeps passing with 3 cycles of latency. The pass path has no reset.
    * - Ejection, injection and swaps
      - None are requested from edge 1. No flit is injected at edge 2 or
-       later, until reset ends.
+       later, until reset ends, not even by a swap granted at edge 1.
    * - Queues and the transfer path
      - Emptied at edge 2. Flits held in them, and flits granted at edges 1
        and 2, are lost.
@@ -410,10 +413,11 @@ is sampled high again. Reset must last at least 4 cycles.
    * - ``irq``
      - Low on the pin from edge 3.
    * - Registers and counters
-     - Take their reset values at edge 2.
+     - Take their reset values at edge 2. No event is counted during reset,
+       passed flits included.
    * - AHB-Lite
      - A transfer whose address phase is sampled at edge 1 or later gets the
-       two-cycle ERROR response, until reset ends.
+       two-cycle ERROR response, up to and including edge R0.
 
 After reset ends, the bridge runs normally from edge R0 + 1. A ring flit on an
 input pin in the cycle after edge R0 (captured at edge R0 + 1) is handled
@@ -421,7 +425,9 @@ normally, and so is an AHB-Lite transfer whose address phase is sampled at
 edge R0 + 1.
 
 ``por_n`` clears the valid bits of the pass path (``P_IN``, ``P_DEC``,
-``P_OUT``) of all four ports, which ``rst_n`` leaves running. The chip asserts
+``P_OUT``) of all four ports, which ``rst_n`` leaves running. While it is
+asserted no port injects, except to carry out a swap that was already granted,
+whose injected head is then lost with the slot. The chip asserts
 it in all sixteen bridges together at power-up, for at least 4 cycles, so the
 random flits that power-up leaves on the global ring are removed before any
 bridge ejects them. From edge 2 after ``por_n`` is sampled low, every ring
@@ -470,8 +476,10 @@ The AHB-Lite subordinate has zero wait states for OKAY responses.
      - out
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
-are high at a clock edge (NONSEQ or SEQ). Every access is a full 32-bit word;
-``ahb_hsize`` and address bits 1:0 are ignored. A read returns the register's
+are high at a clock edge (NONSEQ or SEQ). Every access is a full 32-bit word,
+and ``ahb_hsize``, ``ahb_htrans[0]`` and address bits 1:0 are ignored. The
+registers decode address bits 11:2 in full. ``ahb_hrdata`` is defined only in
+the data phase of a read. A read returns the register's
 value in the data phase. A write takes effect at the end of its data phase. A
 read of an address that holds no register returns 0, and a write to it or to a
 read-only register is ignored, both with OKAY.
@@ -538,7 +546,14 @@ Registers
 
 ``irq`` is high when bit 2 of ``CTRL`` is set and any of bits 3:0 of
 ``ERR_STATUS`` is set. It is registered, so it follows the status one cycle
-later.
+later. A status bit is set whatever bit 0 of ``CTRL`` says. When a bit is set
+and cleared by a write in the same cycle, it stays set.
+
+Writing 1 to bit 1 of ``CTRL`` clears every counter at the edge after the
+write's data phase ends. A counter read in the cycle between returns 0, and an
+event at the clearing edge is lost. When a write, a clear and an increment
+meet on one counter, the write wins over the clear, and the clear over the
+increment.
 
 The events, counted at most once a cycle each while bit 0 of ``CTRL`` is set:
 
