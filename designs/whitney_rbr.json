@@ -47,6 +47,7 @@
    "tests/cases"
   ],
   "seconds": 40,
+  "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
    "+test=latency",

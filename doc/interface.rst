@@ -336,8 +336,9 @@ flits in arrival order, and its head is injected into the ring of its own port.
    therefore still fill, and swaps still proceed.
 7. **Injection.** A port injects the head of its queue into an empty slot, or
    into the slot left by a granted ejection, unless ``ig_inhibit`` of that
-   port (as registered) is asserted or the port is in reset. A swap injects
-   regardless.
+   port is asserted or the port is in reset. A swap injects regardless.
+   ``ig_inhibit`` sampled high at edge *k* blocks the injection at edge
+   *k* + 1, the first edge at which a head can leave on the output pin.
 8. **Injection guarantee.** Each port counts the cycles in which it has a
    head in its head buffer and injects it only by a swap or not at all. An
    injection outside a swap, or an empty head buffer, clears the count, which
@@ -419,10 +420,12 @@ is sampled high again. Reset must last at least 4 cycles.
      - A transfer whose address phase is sampled at edge 1 or later gets the
        two-cycle ERROR response, up to and including edge R0.
 
-After reset ends, the bridge runs normally from edge R0 + 1. A ring flit on an
-input pin in the cycle after edge R0 (captured at edge R0 + 1) is handled
-normally, and so is an AHB-Lite transfer whose address phase is sampled at
-edge R0 + 1.
+A flit captured in ``P_IN`` at edge 0 or earlier is still handled normally,
+so it may be granted at edge 1, and its transfer is then lost. Flits captured
+at edges 1 to R0 pass. After reset ends, the bridge runs normally from edge
+R0 + 1. A ring flit on an input pin in the cycle after edge R0 (captured at
+edge R0 + 1) is handled normally, and so is an AHB-Lite transfer whose address
+phase is sampled at edge R0 + 1.
 
 ``por_n`` clears the valid bits of the pass path (``P_IN``, ``P_DEC``,
 ``P_OUT``) of all four ports, which ``rst_n`` leaves running. While it is

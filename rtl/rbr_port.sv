@@ -56,10 +56,21 @@ module rbr_port
   logic                deq_uncorrectable;
   logic                ig_rise;
   logic [N_EVENTS-1:0] event_now;
+  logic                role_global_q;
+  logic [2:0]          strap_ring_id_q;
+  logic                strap_side_q;
 
   // retime the reset
   always_ff @(posedge clk) begin
     reset_local_n <= rst_n;
+  end
+
+  // Register the role and the straps, which are tied, so that the request
+  // decode starts from local flops and not from a far pin.
+  always_ff @(posedge clk) begin
+    role_global_q <= role_global;
+    strap_ring_id_q <= strap_ring_id;
+    strap_side_q <= strap_side;
   end
 
   // pass or fill the ring slot
@@ -67,9 +78,9 @@ module rbr_port
     .clk              (clk),
     .reset_local_n    (reset_local_n),
     .pass_clear       (pass_clear),
-    .role_global      (role_global),
-    .strap_ring_id    (strap_ring_id),
-    .strap_side       (strap_side),
+    .role_global      (role_global_q),
+    .strap_ring_id    (strap_ring_id_q),
+    .strap_side       (strap_side_q),
     .ring_in_valid    (ring_in_valid),
     .ring_in_flit     (ring_in_flit),
     .ring_out_valid   (ring_out_valid),
