@@ -15,3 +15,82 @@ sdc = ["constraints/rbr_switch_func.sdc"]
 name = "shift"
 sdc = ["constraints/rbr_switch_shift.sdc"]
 
+
+# Port budgets derived from the floorplan (Whitney-RBR implementation plan, Budgets)
+
+# Requests from the ports: port 460 ps, top 30, switch 423 to the grant register
+[[timing.port]]
+name = ["req_eject", "req_pref_ccw", "req_class", "req_reserved"]
+modes = ["func"]
+input_ns = [0.0, 0.490]
+
+# Head ready: port 300 ps, top 30, switch 583
+[[timing.port]]
+name = ["req_head_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+
+# Reservation and credit return: port 250 ps, top 30, switch 633
+[[timing.port]]
+name = ["rsv_*", "deq_*"]
+modes = ["func"]
+input_ns = [0.0, 0.280]
+
+# Grants from the grant register: switch 180 ps, top 30, port 703
+[[timing.port]]
+name = ["gnt_*"]
+modes = ["func"]
+output_ns = [0.0, 0.733]
+
+# Flits from the top eject stations: top 200 ps, switch 713
+[[timing.port]]
+name = ["xin_*"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+# Flits from the switch output registers: switch 280 ps, top 30, port 603
+[[timing.port]]
+name = ["xout_*"]
+modes = ["func"]
+output_ns = [0.0, 0.633]
+
+# Reset and scan inputs into one register beside the pin: switch 150 ps
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.763]
+
+# Scan outputs from the last flop of each chain: switch 250 ps
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.663]
+
+# Driver and load of every port
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Every port in scan shift at 100 MHz
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan chains stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the chains by location after global placement, and scan_en is held low in functional operation"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the scan chains by location after global placement, and scan_en is held low in functional operation"

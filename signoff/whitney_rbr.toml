@@ -23,10 +23,21 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "rbr_port"
 lef = "build/rbr_port/rbr_port.lef"
 gds = "build/rbr_port/final.gds"
-lib = { slow = "build/rbr_port/rbr_port_slow.lib", fast = "build/rbr_port/rbr_port_fast.lib" }
+lib = { slow = "build/rbr_port/rbr_port_slow.lib", typical = "build/rbr_port/rbr_port_typical.lib", fast = "build/rbr_port/rbr_port_fast.lib" }
 
 [[macro]]
 name = "rbr_switch"
 lef = "build/rbr_switch/rbr_switch.lef"
 gds = "build/rbr_switch/final.gds"
-lib = { slow = "build/rbr_switch/rbr_switch_slow.lib", fast = "build/rbr_switch/rbr_switch_fast.lib" }
+lib = { slow = "build/rbr_switch/rbr_switch_slow.lib", typical = "build/rbr_switch/rbr_switch_typical.lib", fast = "build/rbr_switch/rbr_switch_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the scan chains by location after global placement, and scan_en is held low in functional operation"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_haddr[1]", "ahb_haddr[0]", "ahb_htrans[0]"]
+reason = "every access is a full word, so the size and the byte address are not decoded, and SEQ and NONSEQ are handled alike"
