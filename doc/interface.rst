@@ -294,11 +294,17 @@ flits in arrival order, and its head is injected into the ring of its own port.
    64 − total − Σ\ :sub:`k` max(0, 2 − count\ :sub:`k`), where count\ :sub:`k`
    is the number of class-*k* flits counted in *D*. Counts rise at the grant
    and fall when *D* reports the dequeue, so they never fall below the true
-   occupancy.
+   occupancy. An entry is freed when its flit is injected, not when it is
+   read ahead. After swaps on consecutive cycles into a full queue the total
+   can reach 66 for a few cycles, and nothing is admitted while it is 64 or
+   more.
 3. **Grant.** A request is granted only into its preferred destination. When
    both ports of the other ring request one destination in the same cycle, a
    reserved request wins, and otherwise the two alternate (round robin, the
-   last winner loses a tie). A denied flit passes and retries when it comes
+   last winner loses a tie). Every normal grant into a destination moves its
+   round-robin pointer, and a swap does not. A grant at edge *k* counts in the
+   admission of the requests of the cycle that follows it, and a dequeue
+   reported in that cycle counts from edge *k* + 1. A denied flit passes and retries when it comes
    round again (a deflection).
 4. **Swap.** A swap pairs a local port *L* and a global port *G* when both
    request ejection, neither request was granted under rule 3, *L*'s flit is
@@ -308,8 +314,13 @@ flits in arrival order, and its head is injected into the ring of its own port.
    one first. Both flits are granted: *L*'s flit is written into *G*'s queue
    and *G*'s flit into *L*'s queue, and each port injects its own queue head
    into the slot that its ejected flit leaves. The swap is allowed whatever
-   the classes of the four flits. The count of the entering class rises at the
-   grant and that of the leaving class falls when the dequeue is reported, so
+   the classes of the four flits. "Not admissible" here means rule 2 alone.
+   When two swaps are possible, both take place. Between the two ways of
+   pairing both local ports with both global ports, the one that gives more
+   flits their preferred destination wins, and a tie goes to lcw with gcw and
+   lccw with gccw. When two candidate pairs compete for one port, a reserved
+   partner wins, and then the shared port's preferred direction. The count of
+   the entering class rises at the grant and that of the leaving class falls when the dequeue is reported, so
    the total stays at or below 64 entries in the queue itself. While the
    counts show a borrowed escape entry (free shared entries below zero), no
    flit is admitted into a shared entry, so the next freed entries restore it.
@@ -326,14 +337,21 @@ flits in arrival order, and its head is injected into the ring of its own port.
    the slot holds anything else, the port stops watching. It also stops
    watching when the watched flit's ejection is granted. A reservation lasts
    from the due cycle at which the count reaches the threshold until the
-   port stops watching, and the switch sees it from the next cycle. The deny
+   port stops watching, and the switch sees it from the next cycle. The
+   comparison uses the header alone, so a different flit with the same
+   18-bit header in the watched slot takes over the watch and its
+   reservation. It has the same destination and class, so the guarantee is
+   unchanged. The deny
    count stops at 255. An ``OBS_THRESHOLD`` of 0 turns the observer off, and
    an ``RTT`` of 0 counts as 256 cycles.
 6. **Throttle.** While a port holds a reservation for destination *D* (its
    preferred destination, class *c*), the switch grants another request into
-   *D* only if *c* would still be admissible into *D* after that grant. A
-   reserved request is exempt from this rule. A class's own escape entries
-   therefore still fill, and swaps still proceed.
+   *D* only if *c* would still be admissible into *D* after that grant, or if
+   *c* is not admissible into *D* anyway (the other flit then takes its own
+   escape entry, which *c* cannot use). A reserved request is exempt from
+   this rule. A class's own escape entries therefore still fill, and swaps
+   still proceed. A flit that is admissible but held back by this rule is
+   deflected, not swapped.
 7. **Injection.** A port injects the head of its queue into an empty slot, or
    into the slot left by a granted ejection, unless ``ig_inhibit`` of that
    port is asserted or the port is in reset. A swap injects regardless.

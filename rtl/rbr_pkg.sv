@@ -20,7 +20,7 @@ package rbr_pkg;
   localparam int TAG_LSB = 270;
 
   // queue sizing
-  localparam int N_CLASSES = 3;
+  localparam int N_CLASSES = 4;
   localparam int QUEUE_DEPTH = 64;
   localparam int ESCAPE_PER_CLASS = 2;
   localparam int SHARED_ENTRIES = QUEUE_DEPTH - ESCAPE_PER_CLASS * N_CLASSES;
