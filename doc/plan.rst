@@ -291,3 +291,373 @@ chip's power bumps, modelled as pad shapes on the M9 straps on a 30 um pitch
 for each rail, VDD and VSS staggered. That bump pitch is a requirement that the
 integration notes hand to the chip. Static IR drop is shared out as 0.5% in
 each partition and 1.5% at the top, with each SRAM taken at 4 mW.
+
+Protocol models
+---------------
+
+The transfer rules and the credit pipeline are model-checked in Murphi at the
+smallest sizes at which requests collide: two classes, queues of three or four
+entries (one escape entry for each class and one shared entry), one node on
+each ring besides the bridge, and the injection coordinator. ``make model``
+runs them, outside CI, and ``formal/README.rst`` gives their scope, their state
+counts and what they leave out. They do not cover reset, error correction, the
+second port of each ring (so not round robin, the alternative-direction swap,
+two swaps in one cycle or the reserved priority of DR-6), or through traffic.
+
+The models decided four rules of the specification. A swap is allowed whatever
+the classes and ignores ``ig_inhibit``, and only an injection outside a swap
+clears the starvation count, since each alternative starves a port. The
+throttle holds back other requests only while the reserved class is still
+admissible, since the first wording livelocked two full rings. The counts can
+stand two above the queue size after swaps on consecutive cycles. Each
+counterexample is a case of the bench's ``protocol`` run.
+
+Verification
+------------
+
+The self-checking testbench drives the top level's pins and checks what the
+interface specification states. Each run is named by its ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - All four directions transfer on every cycle. Figures
+       ``port_payload_gbps`` and ``transfer_flits_per_cycle``, and the
+       activity for power.
+   * - ``latency``
+     - Through and transfer latency without contention. Figures
+       ``through_latency_cycles`` and ``transfer_latency_cycles``.
+   * - ``single_class``
+     - A sustained stream of one class at every port (DR-1).
+   * - ``full_swap``
+     - Full rings and queues at both ends, swaps with and without
+       ``ig_inhibit`` (DR-2, DR-7, DR-14).
+   * - ``reset``
+     - Reset of the bridge alone in mid-traffic, and accesses in the first
+       cycle after it (DR-3, DR-10).
+   * - ``observer``
+     - Reservation after repeated denials and its release (DR-6, DR-16).
+   * - ``errors``
+     - Single and double errors through every queue, class-3 flits and
+       errors in the class bits (DR-8).
+   * - ``ahb``
+     - The register interface.
+   * - ``por``
+     - The power-on clear (DR-13).
+   * - ``guarantee``
+     - The injection guarantee, and a swap that does not clear it (DR-15).
+   * - ``protocol``
+     - The protocol models' counterexamples, the throttle and the swap
+       pairing rules.
+
+The bench keeps a scoreboard of every flit and checks delivery exactly once,
+with the data intact, on the right ring and in the preferred direction outside
+swaps. It cannot reach the stored class copies (DR-17), the credit counts or
+the scan chains from the pins.
+
+Budgets
+-------
+
+Every path that crosses a partition boundary closes in one cycle of ``clk``.
+Of the 941 ps period, 28 ps of setup uncertainty leave 913 ps from the
+launching register's clock edge to the capturing register's setup time. The
+table below divides them between the ring port, the top level and the switch.
+At a ring pin or a strap, the external delay of the specification takes the
+place of the partition that is missing. Each share holds the cells and wires of
+its level, the partition's own port buffers among them.
+
+A partition is signed off with its own shares. Its input delay is the sum of
+the shares ahead of its pin, and its output delay the sum of those behind it.
+Flat timing of the assembled design then checks that every boundary path
+closes. Shares count from the mean clock arrival at the registers of each level
+(``at_mean_arrival`` in the SDC), so you must deliver ``clk`` to the registers
+of every partition with the same mean insertion delay as to the top's own
+registers. Every minimum input and output delay is 0.
+
+The shares follow the strip as the flow sizes it from the first synthesis:
+ports 104.6 um long and 40.5 um tall, a switch 40.1 um wide that spans both
+rows, station channels of 10 um and a die of about 301 by 108 um. Each switch
+pin sits at the height and on the layer of the port pin that it faces, so a
+wire between the port and the switch runs straight across its station channel,
+and the top keeps only 30 ps of those paths.
+
+.. list-table:: Shares of the 913 ps in the functional mode (ps)
+   :header-rows: 1
+
+   * - Path
+     - Signals
+     - Port
+     - Top
+     - Switch
+     - Outside
+     - Sum
+     - Reason for the split
+   * - Request, from ``P_IN`` to the grant register
+     - ``req_eject``, ``req_pref_ccw``, ``req_class``, ``req_reserved``
+     - 460
+     - 30
+     - 423
+     -
+     - 913
+     - ``P_IN`` sits at the ring input, so the request crosses the whole length of the port after the decode and the observer compare. The switch computes admissibility from its count registers, which keeps its request-dependent logic short.
+   * - Head ready, from the queue state to the grant register
+     - ``req_head_ready``
+     - 300
+     - 30
+     - 583
+     -
+     - 913
+     - The queue control sits at the switch end of the port. The switch needs the signal only late, in swap pairing.
+   * - Reservation, from the reservation registers to the grant register
+     - ``rsv_*``
+     - 250
+     - 30
+     - 633
+     -
+     - 913
+     - Registered outputs of the port. The switch throttles with them (rule 6) ahead of the grant.
+   * - Grant, from the grant register to the ``P_OUT`` select
+     - ``gnt_eject``, ``gnt_swap``
+     - 703
+     - 30
+     - 180
+     -
+     - 913
+     - The grant register also feeds the switch's own counts and routing, so its pin is driven through a buffer. The port needs the rest for one complex gate, the fan-out to 285 mux selects and the mux.
+   * - Eject, from ``P_DEC`` to ``T_EJ``
+     - ``ej_flit``, ``ej_class``
+     - 300
+     - 613
+     -
+     -
+     - 913
+     - ``P_DEC`` sits at the switch end of the port, and ``T_EJ`` in the station channel beside it.
+   * - Transfer in, from ``T_EJ`` to ``S_OUT``
+     - ``xin_*``
+     -
+     - 200
+     - 713
+     -
+     - 913
+     - ``T_EJ`` sits next to the switch pins. Inside the switch a flit may cross to the far side and the other row to the output register of its destination.
+   * - Transfer out, from ``S_OUT`` to ``P_WR``
+     - ``xout_*``, ``wr_*``
+     - 603
+     - 30
+     - 280
+     -
+     - 913
+     - The switch may place ``S_OUT`` away from the pins of its destination. The port may place ``P_WR`` toward its SRAM line.
+   * - Credit, from the dequeue registers to the count registers
+     - ``deq_*``
+     - 250
+     - 30
+     - 633
+     -
+     - 913
+     - Registered outputs of the port. The switch updates the occupancy and free-entry counts of each queue and class.
+   * - Global ring input, from the pin to ``P_IN``
+     - ``ring_in_*``
+     - 300
+     - 113
+     -
+     - 500
+     - 913
+     - The top needs only its pin buffer and the wire across the 16 um margin. The port keeps enough time to decode the header ahead of ``P_IN`` if the request needs it.
+   * - Local ring input, from the pin to ``P_IN``
+     - ``ring_in_*``
+     - 300
+     - 238
+     -
+     - 375
+     - 913
+     - The wires climb from the south edge through the 16 um margin to the ring input of lcw (lccw mirrored).
+   * - Global ring output, from ``P_OUT`` to the far die edge
+     - ``ring_out_*``
+     - 180
+     - 233
+     -
+     - 500
+     - 913
+     - The global return path runs about 185 um along the north band. The port has only its register and output buffer.
+   * - Local ring output, from ``P_OUT`` to the south edge
+     - ``ring_out_*``
+     - 180
+     - 358
+     -
+     - 375
+     - 913
+     - One port share serves every context. The local output pins lie just below the port.
+   * - Injection inhibit, from the top register to the ``P_OUT`` select
+     - ``ig_inhibit``
+     - 613
+     - 300
+     -
+     -
+     - 913
+     - The top register sits in the north band above the ports. In the port the inhibit joins the select fan-out.
+   * - Injection request, from the port register to the top register
+     - ``ig_req``
+     - 300
+     - 613
+     -
+     -
+     - 913
+     - Registered in the port. The top register sits in the north band.
+   * - Configuration, from the top registers to the port registers
+     - ``cfg_*``
+     - 563
+     - 350
+     -
+     -
+     - 913
+     - The register block sits in the north band above the ports. The port compares the values with its counters and loads them into the observer.
+   * - Events, from the port registers to the top's first event register
+     - ``event_pulse``
+     - 300
+     - 613
+     -
+     -
+     - 913
+     - Registered in the port. The counters sit in the north band.
+   * - Reset, from the top reset register to the local reset register of a partition
+     - ``rst_n``
+     - 150
+     - 763
+     - 150
+     -
+     - 913
+     - Each partition registers ``rst_n`` once beside its pin, and the top fans the reset out to five partitions. The port and switch paths are separate, and each sums to 913 ps.
+   * - Power-on clear, from the top register to the pass-path valid bits and the ``P_OUT`` select
+     - ``pass_clear``
+     - 563
+     - 350
+     -
+     -
+     - 913
+     - One top register feeds four ports along the strip. In the port the clear reaches ``P_IN`` at the ring input and the select at the switch end.
+   * - Straps, from the pin to the port's strap registers
+     - ``role_global``, ``strap_ring_id``, ``strap_side``
+     - 150
+     - 293
+     -
+     - 470
+     - 913
+     - The straps are static. The port registers them beside its pins, so they stay out of the request path.
+   * - Scan output in the functional mode, from the last flop of a chain to the top pin
+     - ``scan_out``
+     - 250
+     - 193
+     -
+     - 470
+     - 913
+     - The last flop of a chain is also a functional register. A top chain that ends in a partition must reach the north edge in 193 ps, so end every top chain on a top register in the north band.
+
+The partitions' port delays follow from these shares:
+
+.. list-table:: Input and output delays of the partitions in the functional mode (ps)
+   :header-rows: 1
+
+   * - Partition
+     - Ports
+     - Input delay
+     - Output delay
+   * - ``rbr_port``
+     - ``ring_in_*``
+     - 613
+     -
+   * - ``rbr_port``
+     - ``ring_out_*``
+     -
+     - 733
+   * - ``rbr_port``
+     - ``req_eject``, ``req_pref_ccw``, ``req_class``, ``req_reserved``
+     -
+     - 453
+   * - ``rbr_port``
+     - ``req_head_ready``, ``ej_*``, ``ig_req``, ``event_pulse``
+     -
+     - 613
+   * - ``rbr_port``
+     - ``rsv_*``, ``deq_*``, ``scan_out``
+     -
+     - 663
+   * - ``rbr_port``
+     - ``gnt_*``
+     - 210
+     -
+   * - ``rbr_port``
+     - ``wr_*``
+     - 310
+     -
+   * - ``rbr_port``
+     - ``ig_inhibit``
+     - 300
+     -
+   * - ``rbr_port``
+     - ``cfg_*``
+     - 350
+     -
+   * - ``rbr_port``
+     - ``pass_clear``
+     - 350
+     -
+   * - ``rbr_port``
+     - ``rst_n``, ``role_global``, ``strap_*``, ``scan_en``, ``scan_in``
+     - 763
+     -
+   * - ``rbr_switch``
+     - ``req_eject``, ``req_pref_ccw``, ``req_class``, ``req_reserved``
+     - 490
+     -
+   * - ``rbr_switch``
+     - ``req_head_ready``
+     - 330
+     -
+   * - ``rbr_switch``
+     - ``rsv_*``, ``deq_*``
+     - 280
+     -
+   * - ``rbr_switch``
+     - ``gnt_*``
+     -
+     - 733
+   * - ``rbr_switch``
+     - ``xin_*``
+     - 200
+     -
+   * - ``rbr_switch``
+     - ``xout_*``
+     -
+     - 633
+   * - ``rbr_switch``
+     - ``rst_n``, ``scan_en``, ``scan_in``
+     - 763
+     -
+   * - ``rbr_switch``
+     - ``scan_out``
+     -
+     - 663
+
+In the shift mode every port of every level has 4 ns of input and output
+delay, which leaves 1972 ps at the top for a boundary path (10 ns less 28 ps
+and twice 4 ns).
+
+The shares rest on estimates at the slow corner with the 5% derate, made in
+OpenSTA with the platform's wire resistance and capacitance. An ``SDFHx2``
+register with a ``BUFx4`` output buffer into 10 fF takes about 115 ps, and a
+wire repeated by ``BUFx6f`` or ``BUFx8`` every 50 to 100 um takes about 0.6 to
+0.8 ps/um. The first placements of the partitions, timed before the clock tree
+with estimated wires, used about 430 ps of the request cycle in the port and
+424 ps in the switch. The global return path needs about 355 ps of its 413 ps.
+If the strip grows toward 500 um, that path has no margin left, and the station
+``T_GOUT`` on the return path is then needed, at one cycle of global through
+latency.
+
+The budgets hold only if no input of the port reaches a request output
+combinationally except through ``P_IN``. The port therefore registers the
+straps and ``role_global``, and computes the observer's threshold compare from
+registers rather than directly from ``cfg_obs_threshold``.

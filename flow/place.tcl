@@ -1,0 +1,69 @@
+# Placement stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+set design $::env(DESIGN_NAME)
+source $flow_dir/lib/platform.tcl
+source $flow_dir/lib/stage.tcl
+source $flow_dir/lib/pins.tcl
+source $flow_dir/scan.tcl
+set_thread_count $::env(OPENROAD_THREADS)
+set start_time [clock seconds]
+
+# Read the floorplan
+read_platform_lefs
+source $flow_dir/$design/setup.tcl
+read_corner_libraries {slow fast}
+read_db $build_dir/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Place globally, driven by timing and routability
+detach_scan_inputs
+log_step "global placement"
+global_placement {*}$placement_modes -density $place_density -pad_left 1 -pad_right 1
+save_stage 3_1_global
+
+# Release the fences once the cells are in their regions. The detailed placer
+# crashed in placeGroups with the north band fenced.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Stitch the scan chains by location
+eval $scan_stitching
+
+# Buffer the ports and repair slew, load and fanout
+estimate_parasitics -placement
+log_step "repair design"
+buffer_ports -inputs -outputs
+repair_design
+save_stage 3_2_repaired
+
+# Legalize
+log_step "detailed placement"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement -verbose
+
+# Repair setup at the slow corner and legalize again
+estimate_parasitics -placement
+log_step "repair timing"
+repair_timing -setup -setup_margin 0 -max_utilization 80
+cap_slvt_share $slvt_share
+detailed_placement
+check_placement -verbose
+
+# Report and save
+estimate_parasitics -placement
+report_timing_summary 3_place
+report_stage_cells 3_place
+report_design_area
+log_step "placement took [expr {[clock seconds] - $start_time}] s"
+save_stage 3_place

@@ -1,0 +1,65 @@
+# Ring port floorplan
+
+# Create the outline and tracks
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+make_flow_tracks
+
+# Place the SRAM line along the south edge. P_IN rows lie west of it. The
+# SRAMs pair up with their pin edges facing across a shared channel, and the
+# last one faces the east region, which holds P_DEC, the queue control and
+# P_OUT next to the switch. SRAMs stay upright because a turned bit cell puts
+# its gates across those of the standard cells.
+set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *]
+set sram_names [lsort -dictionary [lmap sram $srams {get_full_name $sram}]]
+set sram_width 8.36
+set pin_channel 15.66
+set west_rows 14.364
+set x [expr {$core_margin_x + $west_rows}]
+set y $core_margin_y
+foreach name $sram_names orientation {MY R0 MY R0 MY} {
+  log_step "place $name at $x $y $orientation"
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  set x [expr {$x + $sram_width}]
+  if {$orientation eq "MY"} {
+    set x [expr {$x + $pin_channel}]
+  }
+}
+
+# Cut rows around the SRAMs and insert taps
+set sram_halo_x 0.324
+set sram_halo_y 0.54
+set east_rows [expr {$port_width - $core_margin_x - ($x - $pin_channel) - $sram_halo_x}]
+if {$east_rows < 15.0} {
+  error "only $east_rows um of rows beside the last SRAM's pins"
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
+
+# Place the ring input on the west edge in bit order
+set ring_in [ring_pins ring_in]
+set slots [pin_slots {M4 M6} 0.3 [expr {$port_height - 0.3}]]
+place_edge_pins $ring_in west [spread_slots $slots [llength $ring_in]]
+
+# Place the ring output on the north side at the east end
+set ring_out [ring_pins ring_out]
+set east_end [expr {$port_width - 0.3}]
+set slots [pin_slots M5 [expr {$east_end - 0.096 * [llength $ring_out]}] $east_end]
+place_edge_pins $ring_out north [lrange $slots end-[expr {[llength $ring_out] - 1}] end]
+
+# Place the switch interface and clk on the east edge
+set port_pins {}
+foreach {port_pin switch_pin} [switch_side_pins 0] {
+  lappend port_pins $port_pin
+}
+place_edge_pins $port_pins east [switch_side_slots]
+
+# Place the control pins on the south edge, centred, four tracks apart
+set control [port_control_pins]
+set half_span [expr {0.096 * [llength $control]}]
+set middle [expr {$port_width / 2}]
+set slots [pin_slots M5 [expr {$middle - $half_span}] [expr {$middle + $half_span}] 4]
+place_edge_pins $control south [lrange $slots 0 [expr {[llength $control] - 1}]]
+check_pins_placed
+
+# Build the power grid
+build_partition_grid

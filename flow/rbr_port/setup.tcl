@@ -1,0 +1,19 @@
+# Ring port settings
+
+source $flow_dir/lib/strip.tcl
+
+# Outline
+set die_area [list 0 0 $port_width $port_height]
+set core_margin_x 0.756
+set core_margin_y 0.54
+set core_area [list $core_margin_x $core_margin_y \
+  [expr {$port_width - $core_margin_x}] [expr {$port_height - $core_margin_y}]]
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Placement and scan
+set place_density 0.62
+set placement_modes {-timing_driven -routability_driven}
+set scan_stitching stitch_partition_chains

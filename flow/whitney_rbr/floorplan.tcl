@@ -1,0 +1,141 @@
+# Whitney-RBR top floorplan
+
+# Create the outline and tracks
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+make_flow_tracks
+
+# Place the five partitions in their contexts
+foreach inst [get_cells -filter "ref_name == rbr_port || ref_name == rbr_switch" *] {
+  set name [get_full_name $inst]
+  lassign [dict get $contexts $name] x y orientation
+  log_step "place $name at $x $y $orientation"
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# Cut rows around the partitions and insert taps
+set partition_halo 0.54
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# Return the partition pin that a top port connects to
+proc facing_iterm {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  error "$port reaches no partition"
+}
+
+proc iterm_layer {iterm} {
+  set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  return [[$box getTechLayer] getName]
+}
+
+proc iterm_center {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Place each port facing its partition pin, on the same layer and track
+proc place_facing_pins {ports side} {
+  set slots {}
+  foreach port $ports {
+    set iterm [facing_iterm $port]
+    lassign [iterm_center $iterm] x y
+    lappend slots [list [format %.3f [expr {$side in {west east} ? $y : $x}]] [iterm_layer $iterm]]
+  }
+  place_edge_pins $ports $side $slots
+}
+
+# Order ring outputs so that their wires do not cross between the partition
+# pins and the die edge. Ports come back sorted by the position of their
+# partition pins along the given axis.
+proc sort_by_facing {ports axis} {
+  set keyed [lmap port $ports {list [lindex [iterm_center [facing_iterm $port]] $axis] $port}]
+  return [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
+}
+
+# Place the global ring inputs on the short edges facing their ports
+place_facing_pins [ring_pins gcw_in] west
+place_facing_pins [ring_pins gccw_in] east
+
+# Place the global ring outputs at the north band's height. The clockwise
+# return path leaves on the east edge and the counterclockwise one on the
+# west, and the wire that turns lowest in the band comes from the port pin
+# nearest to that edge.
+set band_slots [pin_slots {M4 M6} [expr {$band_y + 1.0}] [expr {$die_height - 1.0}]]
+set outputs [sort_by_facing [ring_pins gcw_out] 0]
+place_edge_pins [lreverse $outputs] east [spread_slots $band_slots [llength $outputs]]
+set outputs [sort_by_facing [ring_pins gccw_out] 0]
+place_edge_pins $outputs west [spread_slots $band_slots [llength $outputs]]
+
+# Place the local ring outputs on the south edge under their ports
+place_facing_pins [ring_pins lcw_out] south
+place_facing_pins [ring_pins lccw_out] south
+
+# Place the local ring inputs in the end margins of the south row. Their
+# wires rise through the margin and turn into the port's outer side, the
+# highest turn nearest to the die edge.
+set inputs [lreverse [sort_by_facing [ring_pins lcw_in] 1]]
+set slots [pin_slots {M3 M5 M7} 0.6 [expr {$west_margin - 0.6}]]
+place_edge_pins $inputs south [spread_slots $slots [llength $inputs]]
+set inputs [sort_by_facing [ring_pins lccw_in] 1]
+set slots [pin_slots {M3 M5 M7} [expr {$die_width - $west_margin + 0.6}] [expr {$die_width - 0.6}]]
+place_edge_pins $inputs south [spread_slots $slots [llength $inputs]]
+
+# Place the north edge: clk at the middle, the AHB-Lite interface and irq
+# above the west port, where the register block sits, and the coordinator
+# wires, straps, reset and scan above the east port
+proc bus {name width} {
+  set pins {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend pins $name\[$bit\]
+  }
+  return $pins
+}
+set ahb [concat ahb_hsel [bus ahb_haddr 12] [bus ahb_htrans 2] ahb_hwrite [bus ahb_hsize 3] \
+  [bus ahb_hwdata 32] ahb_hready ahb_hreadyout [bus ahb_hrdata 32] ahb_hresp irq]
+set control [concat [bus ig_req 4] [bus ig_inhibit 4] rst_n por_n [bus strap_ring_id 3] strap_side \
+  scan_en [bus scan_in 8] [bus scan_out 8]]
+set middle [expr {$die_width / 2}]
+place_edge_pins clk north [lrange [pin_slots M5 $middle [expr {$middle + 0.1}]] 0 0]
+foreach group [list $ahb $control] center [list [expr {$west_port_x + $port_width / 2}] [expr {$east_port_x + $port_width / 2}]] {
+  set half_span [expr {0.192 * [llength $group]}]
+  set slots [pin_slots {M5 M7} [expr {$center - $half_span}] [expr {$center + $half_span}] 4]
+  place_edge_pins $group north [spread_slots $slots [llength $group]]
+}
+check_pins_placed
+
+# Keep the register block, its counters and the top registers together in the
+# north band above the west port, under the AHB-Lite pins. With the counters
+# spread over both halves of the band, the write data crossed 160 um and
+# missed setup by 50 ps. The region is inclusive, so repeaters still go
+# anywhere. The eject stations need no region, because each sits on the
+# wires between its port's and the switch's pins across a station channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band_top [expr {$die_height - $core_margin}]
+set region [odb::dbRegion_create $block north_band]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_margin * $dbu)}] [expr {round($band_y * $dbu)}] \
+  [expr {round($switch_x * $dbu)}] [expr {round($band_top * $dbu)}]
+set group [odb::dbGroup_create $region north_band]
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_regs\.|obs_threshold|rtt_|ig_threshold|irq)} [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+log_step "north band holds [llength [$group getInsts]] cells"
+
+# Keep logic out of the band over the switch, which carries the return paths
+set east_channel_x [expr {$switch_x + $switch_width}]
+set blockage [odb::dbBlockage_create $block \
+  [expr {round($switch_x * $dbu)}] [expr {round($band_y * $dbu)}] \
+  [expr {round($east_channel_x * $dbu)}] [expr {round($band_top * $dbu)}]]
+$blockage setSoft
+
+# Build the power grid
+build_top_grid

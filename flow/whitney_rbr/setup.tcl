@@ -1,0 +1,38 @@
+# Whitney-RBR top settings
+
+source $flow_dir/lib/strip.tcl
+
+# Outline
+set die_area [list 0 0 $die_width $die_height]
+set core_margin 0.54
+set core_area [list $core_margin $core_margin \
+  [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+# Routing layers. M8 and M9 carry only power.
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Partition views from their placed databases
+set partition_dir [file dirname $build_dir]
+foreach partition {rbr_port rbr_switch} {
+  read_lef $partition_dir/$partition/$partition.lef
+}
+set extra_liberty [dict create \
+  slow [list $partition_dir/rbr_port/rbr_port_slow.lib $partition_dir/rbr_switch/rbr_switch_slow.lib] \
+  fast [list $partition_dir/rbr_port/rbr_port_fast.lib $partition_dir/rbr_switch/rbr_switch_fast.lib]]
+
+# Placement and scan, with the partitions' chain lengths for the report
+set place_density 0.65
+
+# Drop the placer's trial buffers once overflow is low. They belong to no
+# region, and with the north band fenced the placer diverged (GPL-0305)
+# whenever it kept them.
+set placement_modes {-timing_driven -routability_driven -keep_resize_below_overflow 0}
+proc chain_length {partition} {
+  global partition_dir
+  set file [open $partition_dir/$partition/reports/scan_chains.rpt]
+  set lengths [lsearch -all -inline -regexp [split [read $file] "\n"] {^[0-9]}]
+  close $file
+  return [lindex [lindex $lengths 0] 1]
+}
+set scan_stitching [list stitch_top_chains [chain_length rbr_port] [chain_length rbr_switch]]
