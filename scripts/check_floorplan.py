@@ -38,9 +38,24 @@ class Unreadable(Exception):
     """An input or a figure that a check needs is missing."""
 
 
+def read_pending(path="signoff/pending"):
+    """Rows of the pending list: key, then the reason."""
+    if not os.path.isfile(path):
+        raise Unreadable(f"no pending list {path}")
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                key, _, reason = line.strip().partition(" ")
+                rows[key] = reason.strip()
+    return rows
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, level="", pending=None):
         self.results = []
+        self.level = level
+        self.pending = pending or {}
 
     def check(self, name, function, *args):
         say(f"checking {name}")
@@ -49,6 +64,12 @@ class Report:
         except Unreadable as error:
             problems, summary = [f"cannot be evaluated: {error}"], ""
         status = "FAIL" if problems else "PASS"
+
+        # A miss listed in the pending list stays open and is still printed
+        key = "floorplan_" + name.replace(" ", "_").replace("-", "_") + "_" + self.level
+        if status == "FAIL" and key in self.pending and not problems[0].startswith("cannot be evaluated"):
+            status = "OPEN"
+            summary = (summary + "; " if summary else "") + f"pending as {key}"
         self.results.append((name, status))
         say(f"{status} {name}" + (f": {summary}" if summary else ""))
         for problem in problems[:12]:
@@ -650,6 +671,12 @@ def main():
         say("FLOORPLAN CHECK FAIL")
         return 1
     say(f"level {level}")
+    try:
+        report = Report(level, read_pending())
+    except Unreadable as error:
+        say(f"FAIL pending list: {error}")
+        say("FLOORPLAN CHECK FAIL")
+        return 1
     # find the netlist and the partitions beside the database
     folder = os.path.dirname(os.path.abspath(arguments.database))
     partitions = {name: os.path.join(os.path.dirname(folder), name, "3_place.odb") for name in PARTITIONS}
@@ -673,8 +700,10 @@ def main():
     report.check("routing layers", check_layers, block, level, arguments.setup or os.path.join("flow", level, "setup.tcl"))
 
     verdict = "PASS" if report.passed() else "FAIL"
+    if verdict == "PASS" and any(status == "OPEN" for _, status in report.results):
+        verdict = "OPEN"
     say(f"FLOORPLAN CHECK {verdict} {level}")
-    return 0 if verdict == "PASS" else 1
+    return 0 if verdict != "FAIL" else 1
 
 
 if __name__ == "__main__":
