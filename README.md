@@ -57,7 +57,7 @@ Closed in this landing:
 - Synthesis with scan flops and clock gates, floorplans, power grids and
   placement of every level, the top on the partitions' abstracts.
 
-Open, and listed in signoff/pending and tb/pending:
+Open, and listed in signoff/pending:
 
 - Clock trees, routing, GDS and the full sign-off run at every level.
 - The port's global route overflows (5,573) around the SRAM line.
