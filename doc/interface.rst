@@ -500,8 +500,10 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high at a clock edge (NONSEQ or SEQ). Every access is a full 32-bit word,
 and ``ahb_hsize``, ``ahb_htrans[0]`` and address bits 1:0 are ignored. The
 registers decode address bits 11:2 in full. ``ahb_hrdata`` is defined only in
-the data phase of a read. A read returns the register's
-value in the data phase. A write takes effect at the end of its data phase. A
+the data phase of a read. A read returns the value that the register
+holds after the edge that ends its address phase, so a write or a counter
+clear that lands at that edge is included, and an event counted after it is
+not. A write takes effect at the end of its data phase. A
 read of an address that holds no register returns 0, and a write to it or to a
 read-only register is ignored, both with OKAY.
 
