@@ -292,6 +292,50 @@ for each rail, VDD and VSS staggered. That bump pitch is a requirement that the
 integration notes hand to the chip. Static IR drop is shared out as 0.5% in
 each partition and 1.5% at the top, with each SRAM taken at 4 mW.
 
+Sizes
+-----
+
+The first synthesis sets the sizes. ``N_CLASSES`` governs only admission to
+the queues and the switch's credit counts, so it moves the size little: the
+switch grows by about 500 cells for each class. It is set to 4, the value that
+comes nearest the planned total, and the planned sizes are corrected to the
+synthesis below. The runs are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate before synthesis
+     - Synthesized (``N_CLASSES`` 4)
+     - Placed, taps included
+     - Flops
+   * - ``rbr_port``
+     - 20,000
+     - 6,374
+     - 8,260
+     - 2,415
+   * - ``rbr_switch``
+     - 20,000
+     - 7,722
+     - 10,924
+     - 1,416
+   * - ``whitney_rbr``, own cells
+     - 12,000
+     - 12,499
+     - 15,238
+     - 2,751
+   * - Whole design
+     - 112,000
+     - 45,717
+     - 79,202
+     - 13,827
+
+The queues live in the SRAMs, so the port is its pass path, its write,
+syndrome and head-buffer registers and the SEC-DED logic. The switch is mostly
+the 1,144 flops of ``S_OUT``. The 40 counters make two thirds of the top. The
+sign-off size limits (40,000 cells for each partition and 24,000 for the top's
+own cells) hold with a wide margin.
+
 Protocol models
 ---------------
 
