@@ -21,8 +21,10 @@ switch at mid-strip between the station channels.
 
 This is the trial netlist: every level is synthesized at full size and placed
 on its floorplan at 941 ps. Nothing is routed, and **the design is not signed
-off**. The figures below come from commit `8cb12af` and the runs named in
-them (`runs/runs.rst`).
+off**. The placement figures below come from the RTL of commit `8cb12af`
+with the flow of commit `2cb1d12` and the runs named in them
+(`runs/runs.rst`). The bench figures come from the CI run of commit
+`59377c3`, which passed `.ci/run` in 13.5 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
