@@ -58,7 +58,9 @@
    "+test=errors",
    "+test=ahb",
    "+test=por",
-   "+test=guarantee"
+   "+test=guarantee",
+   "+test=protocol",
+   "+test=stress"
   ]
  },
  "spec": "doc/interface.rst",

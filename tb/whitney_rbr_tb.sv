@@ -146,6 +146,9 @@ module whitney_rbr_tb;
   int last_pass [MAX_FLITS];
   int delivered_cycle [MAX_FLITS];
   byte delivered_port [MAX_FLITS];
+  byte source_port [MAX_FLITS];
+  byte expected_port [MAX_FLITS];
+  bit discard [MAX_FLITS];
   int next_id;
   int outstanding;
   int lost_count;
@@ -165,9 +168,12 @@ module whitney_rbr_tb;
   int traffic_target [PORTS];
   int traffic_class [PORTS];
   int traffic_rate [PORTS];
+  int traffic_class_odd [PORTS];
   int gap_from [PORTS];
   int gap_to [PORTS];
   bit take_deflected [PORTS];
+  int clear_from [PORTS];
+  int clear_to [PORTS];
   int remove_id [PORTS];
   int eject_rings [PORTS][$];
   int eject_nodes [PORTS][$];
@@ -223,6 +229,7 @@ module whitney_rbr_tb;
   bit last_inject_empty [PORTS];
   bit eject_log_on;
   int eject_log [PORTS][$];
+  int inject_log [PORTS][$];
   int ig_fall_cycle [PORTS];
   logic [3:0] ig_prev;
   bit status_seen;
@@ -400,6 +407,9 @@ module whitney_rbr_tb;
     last_pass[id] = -1;
     delivered_cycle[id] = -1;
     delivered_port[id] = -1;
+    source_port[id] = byte'(port);
+    expected_port[id] = -1;
+    discard[id] = 1'b0;
     outstanding++;
   endtask
 
@@ -464,6 +474,9 @@ module whitney_rbr_tb;
     end
     if (flit != expected_flit[id])
       fail($sformatf("flit %0d on %s differs: bits %h", id, port_name(port), flit ^ expected_flit[id]));
+    if (expected_port[id] >= 0 && port != expected_port[id])
+      fail($sformatf("flit %0d from %s injected on %s, expected %s", id, port_name(from), port_name(port),
+                     port_name(expected_port[id])));
     if (strict_direction && port != preferred_port(from, sent_flit[id]))
       fail($sformatf("flit %0d from %s injected on %s, preferred %s", id, port_name(from), port_name(port),
                      port_name(preferred_port(from, sent_flit[id]))));
@@ -485,6 +498,7 @@ module whitney_rbr_tb;
     if (in_window(cycle, measure_from, measure_to)) measure_transfers++;
     last_inject_cycle[port] = cycle;
     last_inject_empty[port] = empty_slot;
+    if (eject_log_on) inject_log[port].push_back(id);
     delivered_cycle[id] = cycle;
     delivered_port[id] = byte'(port);
     retire(id, STATE_DELIVERED);
@@ -566,7 +580,13 @@ module whitney_rbr_tb;
     // later, so a slot passes P_IN every RTT cycles. Through flits and injected
     // flits were taken off at the output, so only deflected flits come back.
     id = line_id[port][(cycle - line_delay[port]) & (LINE - 1)];
-    if (id != 0 && id == remove_id[port]) begin
+    if (id != 0 && (id == remove_id[port] || discard[id])) begin
+      retire(id, STATE_TAKEN);
+      id = 0;
+    end
+
+    // let the other stops take every flit in a clear window
+    if (id != 0 && in_window(cycle, clear_from[port], clear_to[port])) begin
       retire(id, STATE_TAKEN);
       id = 0;
     end
@@ -602,6 +622,7 @@ module whitney_rbr_tb;
 
     // fill an empty slot from the other stops
     if (!valid && traffic_mode[port] != TRAFFIC_NONE && !in_window(cycle, gap_from[port], gap_to[port])
+        && !in_window(cycle, clear_from[port], clear_to[port])
         && random_below(100) < traffic_rate[port]) begin
       case (traffic_mode[port])
         TRAFFIC_EJECT: kind = KIND_EJECT;
@@ -614,7 +635,8 @@ module whitney_rbr_tb;
         id = 0;
         flit = random_flit(port, kind == KIND_RANDOM_PASS);
       end else begin
-        create_flit(port, kind, traffic_target[port], traffic_class[port], -1, id, flit);
+        create_flit(port, kind, traffic_target[port],
+                    traffic_class_odd[port] >= 0 && cycle % 2 == 1 ? traffic_class_odd[port] : traffic_class[port], -1, id, flit);
       end
       valid = 1'b1;
     end
@@ -872,6 +894,7 @@ module whitney_rbr_tb;
     traffic_target[port] = target;
     traffic_class[port] = cls;
     traffic_rate[port] = rate;
+    traffic_class_odd[port] = -1;
   endtask
 
   task automatic stop_traffic();
@@ -2164,6 +2187,38 @@ module whitney_rbr_tb;
     progress($sformatf("injected at cycle %0d, ig_req[%0d] low at %0d", gap_cycle + 3, port, ig_fall_cycle[port]));
   endtask
 
+  // count every port up to the top of its 16-bit range, where the count stops
+  task automatic saturation_case();
+    int first;
+    int limit;
+    int rise [PORTS];
+
+    limit = 65535;
+    ahb_write(REG_IG_THRESHOLD, limit);
+    inhibit_level = 4'hF;
+    first = now() + 2;
+    for (int p = 0; p < PORTS; p++) place_flit(partner(p), KIND_EJECT, p, -1, first, -1, 1'b0);
+    wait_placements();
+    progress($sformatf("one flit in every queue, all inhibited, IG_THRESHOLD %0d", limit));
+    for (int p = 0; p < PORTS; p++) rise[p] = -1;
+    while (now() < first + limit + 40 && (rise[0] < 0 || rise[1] < 0 || rise[2] < 0 || rise[3] < 0)) begin
+      @(posedge clk);
+      for (int p = 0; p < PORTS; p++) if (rise[p] < 0 && ig_req[p]) rise[p] = cycle;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (rise[p] < 0) fail($sformatf("ig_req[%0d] never rose with IG_THRESHOLD %0d", p, limit));
+      else if (rise[p] - first < limit || rise[p] - first > limit + 16)
+        fail($sformatf("ig_req[%0d] rose %0d cycles after the transfer, IG_THRESHOLD is %0d", p, rise[p] - first, limit));
+    end
+    step(300);
+    if (ig_req != 4'hF) fail($sformatf("ig_req %b fell while the counts were stopped at their top", ig_req));
+    progress($sformatf("ig_req rose %0d %0d %0d %0d cycles after the transfers and stayed high", rise[0] - first,
+                       rise[1] - first, rise[2] - first, rise[3] - first));
+    drain(200);
+    if (ig_req != 4'h0) fail("ig_req not cleared by the injections");
+    ahb_write(REG_IG_THRESHOLD, 32'd100);
+  endtask
+
   task automatic run_guarantee();
     int id;
     int sent;
@@ -2283,6 +2338,592 @@ module whitney_rbr_tb;
     drain(1000);
     check_counters(10'h1FF);
     run_admission_sequences();
+    saturation_case();
+  endtask
+
+  // protocol run
+
+  // Class codes that each queue holds, oldest first, as the test expects them.
+  // They equal the switch's counts whenever no transfer is in flight.
+  int held [PORTS][$];
+
+  function automatic int escape_class(int code);
+    return int'(class_map[code]);
+  endfunction
+
+  // rule 2 on the expected contents
+  function automatic bit admissible(int dest, int code);
+    int count [N_CLASSES];
+    int free_shared;
+    foreach (count[k]) count[k] = 0;
+    foreach (held[dest][i]) count[escape_class(held[dest][i])]++;
+    free_shared = 64 - held[dest].size();
+    foreach (count[k]) if (count[k] < 2) free_shared -= 2 - count[k];
+    return held[dest].size() < 64 && (count[escape_class(code)] < 2 || free_shared > 0);
+  endfunction
+
+  // rule 6 for a reservation of class reserved_code into dest
+  function automatic bit throttle_allows(int dest, int code, int reserved_code);
+    bit allowed;
+    if (reserved_code < 0 || !admissible(dest, reserved_code)) return 1'b1;
+    held[dest].push_back(code);
+    allowed = admissible(dest, reserved_code);
+    void'(held[dest].pop_back());
+    return allowed;
+  endfunction
+
+  function automatic string held_summary(int dest);
+    int count [N_CLASSES];
+    string text;
+    foreach (count[k]) count[k] = 0;
+    foreach (held[dest][i]) count[escape_class(held[dest][i])]++;
+    text = $sformatf("%s holds %0d, by class", port_name(dest), held[dest].size());
+    foreach (count[k]) text = {text, $sformatf(" %0d", count[k])};
+    return text;
+  endfunction
+
+  function automatic int last_injected(int port);
+    return inject_log[port].size() > 0 ? inject_log[port][inject_log[port].size() - 1] : 0;
+  endfunction
+
+  // Offer one flit a cycle into an inhibited queue, flit i from sources[i], and check
+  // each against rules 2 and 6. A deflected flit is taken off the ring when it comes round.
+  task automatic offer_from(int sources [$], int dest, int codes [$], int reserved_code, string what);
+    int first;
+    int id;
+    int admitted_count;
+    int ids [$];
+    bit want;
+    bit admitted;
+
+    first = now() + 2;
+    foreach (codes[i]) place_flit(sources[i], KIND_EJECT, dest, codes[i], first + i, -1, 1'b0);
+    for (int i = 0; i < codes.size(); i++) begin
+      at_cycle(first + i + 1);
+      ids.push_back(placed_id[sources[i]]);
+      discard[placed_id[sources[i]]] = 1'b1;
+    end
+    step(8);
+    admitted_count = 0;
+    foreach (codes[i]) begin
+      id = ids[i];
+      want = admissible(dest, codes[i]) && throttle_allows(dest, codes[i], reserved_code);
+      admitted = flit_state[id] == STATE_QUEUED || flit_state[id] == STATE_DELIVERED;
+      if (admitted != want)
+        fail($sformatf("%s: class %0d flit %0d from %s into %s %s, expected %s", what, codes[i], i, port_name(sources[i]),
+                       port_name(dest), admitted ? "admitted" : "deflected", want ? "admitted" : "deflected"));
+      if (admitted) begin
+        held[dest].push_back(codes[i]);
+        expected_port[id] = byte'(dest);
+        admitted_count++;
+      end
+    end
+    progress($sformatf("%s: %0d of %0d admitted, %s", what, admitted_count, codes.size(), held_summary(dest)));
+  endtask
+
+  task automatic offer(int source, int dest, int codes [$], int reserved_code, string what);
+    int sources [$];
+    foreach (codes[i]) sources.push_back(source);
+    offer_from(sources, dest, codes, reserved_code, what);
+  endtask
+
+  function automatic void repeat_code(ref int codes [$], input int code, input int count);
+    repeat (count) codes.push_back(code);
+  endfunction
+
+  // lower one ig_inhibit for a single cycle, so that the port injects exactly one head into its empty ring
+  task automatic release_one(int port);
+    int injected_before;
+    int id;
+    injected_before = inject_log[port].size();
+    inhibit_level[port] = 1'b0;
+    step(1);
+    inhibit_level[port] = 1'b1;
+    step(7);
+    if (inject_log[port].size() != injected_before + 1) begin
+      fail($sformatf("%s injected %0d heads for one cycle without ig_inhibit", port_name(port), inject_log[port].size() - injected_before));
+      return;
+    end
+    id = inject_log[port][injected_before];
+    if (held[port].size() == 0) fail($sformatf("%s injected from a queue expected empty", port_name(port)));
+    else begin
+      if (class_code(sent_flit[id]) != held[port][0])
+        fail($sformatf("%s head of class %0d, expected class %0d", port_name(port), class_code(sent_flit[id]), held[port][0]));
+      void'(held[port].pop_front());
+    end
+  endtask
+
+  // empty every queue and forget the expected contents
+  task automatic protocol_drain(int limit, string what);
+    drain(limit, 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      held[p].delete();
+      take_deflected[p] = 1'b0;
+    end
+    progress($sformatf("%s: drained, %0d flits, %0d taken elsewhere", what, next_id - 1, taken_count));
+  endtask
+
+  // Rule 6 on one queue. While the reserved class cannot enter, the other classes
+  // take their own escape entries. Once it can, the last shared entry is kept for the
+  // reserved flit, and only a class with a free escape entry of its own still enters.
+  task automatic throttle_clause_case(int dest, int reserved_code, int spare_code, bit crossed = 1'b0);
+    int watcher;
+    int source;
+    int rtt;
+    int x;
+    int sent;
+    int pass_cycle;
+    int codes [$];
+    int sources [$];
+    int others [$];
+    string what;
+
+    watcher = partner(dest);
+    if (crossed) watcher = watcher ^ 1;
+    if (dest < 2) source = watcher == LCW ? LCCW : LCW;
+    else source = watcher == GCW ? GCCW : GCW;
+    rtt = watcher < 2 ? 48 : 22;
+    what = $sformatf("%s with class %0d reserved", port_name(dest), reserved_code);
+    for (int code = 0; code < 4; code++) if (code != reserved_code && code != spare_code) others.push_back(code);
+    inhibit_level = 4'hF;
+    codes = {};
+    repeat_code(codes, reserved_code, 58);
+    offer(source, dest, codes, -1, $sformatf("%s filled with class %0d", port_name(dest), reserved_code));
+
+    // reserve a flit of that class on the partner port
+    take_deflected[watcher] = 1'b0;
+    send(watcher, KIND_EJECT, dest, reserved_code, -1, -1, 1'b0, x, sent);
+    wait_deflections(x, 4, 5 * rtt);
+    if (flit_state[x] != STATE_RING || deflections[x] != 4) begin
+      fail($sformatf("%s: watched flit on %s not denied four times", what, port_name(watcher)));
+      return;
+    end
+    pass_cycle = last_pass[x];
+
+    // offer other classes while the reserved class cannot enter
+    codes = {};
+    foreach (others[i]) repeat_code(codes, others[i], 3);
+    codes.push_back(reserved_code);
+    offer(source, dest, codes, reserved_code, {what, ", which cannot enter"});
+
+    // free one shared entry and offer again before the reserved flit comes round
+    at_cycle(pass_cycle + rtt + 2);
+    release_one(dest);
+    codes = '{others[0], reserved_code, spare_code, others[1], spare_code, reserved_code};
+    sources = '{source, source, source, watcher, watcher, watcher};
+    offer_from(sources, dest, codes, reserved_code, {what, ", which can enter"});
+    at_cycle(pass_cycle + 2 * rtt + 6);
+    if (eject_cycle[x] != pass_cycle + 2 * rtt)
+      fail($sformatf("%s: reserved flit not granted at cycle %0d, its first pass after the entry was freed", what, pass_cycle + 2 * rtt));
+    else begin
+      held[dest].push_back(reserved_code);
+      expected_port[x] = byte'(dest);
+      progress($sformatf("%s: reserved flit took the last shared entry", what));
+    end
+    protocol_drain(2000, what);
+  endtask
+
+  // first flits of one class that a port carried from a given flit number on
+  function automatic void first_of_class(input int port, input int code, input int from_id, input int count, ref int ids [$]);
+    ids.delete();
+    for (int id = from_id; id < next_id && ids.size() < count; id++)
+      if (source_port[id] == port && flit_state[id] != STATE_TAKEN && class_code(sent_flit[id]) == code) ids.push_back(id);
+  endfunction
+
+  // longest run of cycles without an injection on a port within a window
+  function automatic int longest_silence(int port, int from, int to);
+    int last;
+    int longest;
+    last = from;
+    longest = 0;
+    foreach (inject_log[port][i]) begin
+      if (in_window(delivered_cycle[inject_log[port][i]], from, to)) begin
+        if (delivered_cycle[inject_log[port][i]] - last > longest) longest = delivered_cycle[inject_log[port][i]] - last;
+        last = delivered_cycle[inject_log[port][i]];
+      end
+    end
+    if (to - last > longest) longest = to - last;
+    return longest;
+  endfunction
+
+  // throttle livelock of the first wording of rule 6
+  task automatic livelock_case();
+    int x;
+    int y;
+    int start;
+    int first_id;
+    int window;
+    int silence;
+    int longest;
+    int codes [$];
+    int ids [$];
+    int watched [2];
+
+    watched = '{GCW, LCW};
+    inhibit_level = 4'hF;
+    codes = {};
+    repeat_code(codes, 0, 58);
+    offer(LCCW, GCW, codes, -1, "gcw filled with class 0");
+    offer(GCCW, LCW, codes, -1, "lcw filled with class 0");
+
+    // Reserve class-0 flits on lcw and gcw one slot apart. Both round trips are
+    // even, so the two flits never meet in one cycle and cannot swap.
+    take_deflected[LCW] = 1'b0;
+    take_deflected[GCW] = 1'b0;
+    start = now() + 4;
+    if (start % 2 == 1) start++;
+    place_flit(LCW, KIND_EJECT, GCW, 0, start, -1, 1'b0);
+    place_flit(GCW, KIND_EJECT, LCW, 0, start + 1, -1, 1'b0);
+    wait_placements();
+    x = placed_id[LCW];
+    y = placed_id[GCW];
+    wait_deflections(y, 4, 300);
+    if (deflections[x] < 4 || deflections[y] != 4 || flit_state[x] != STATE_RING || flit_state[y] != STATE_RING) begin
+      fail("class-0 flits on lcw and gcw not denied four times");
+      return;
+    end
+    progress("lcw and gcw hold reservations for class 0, which neither queue admits");
+
+    // fill both rings with classes 0 and 1 in turn, one slot out of phase
+    first_id = next_id;
+    start = now();
+    set_traffic(LCW, TRAFFIC_EJECT, GCW, 0, 100);
+    traffic_class_odd[LCW] = 1;
+    set_traffic(GCW, TRAFFIC_EJECT, LCW, 1, 100);
+    traffic_class_odd[GCW] = 0;
+    step(4);
+    inhibit_level = 4'h0;
+    window = 1200;
+    at_cycle(start + 60);
+
+    // own escape entries fill on the first pass
+    first_of_class(LCW, 1, first_id, 2, ids);
+    foreach (ids[i]) if (eject_cycle[ids[i]] != first_cycle[ids[i]])
+      fail($sformatf("class-1 flit %0d on lcw deflected %0d times beside the reservation", ids[i], deflections[ids[i]]));
+    first_of_class(GCW, 1, first_id, 2, ids);
+    foreach (ids[i]) if (eject_cycle[ids[i]] != first_cycle[ids[i]])
+      fail($sformatf("class-1 flit %0d on gcw deflected %0d times beside the reservation", ids[i], deflections[ids[i]]));
+    progress("first class-1 flits on both rings took their own escape entries");
+
+    // keep both rings full and watch the deliveries
+    at_cycle(start + window);
+    longest = 0;
+    foreach (watched[i]) begin
+      silence = longest_silence(watched[i], start + 60, start + window);
+      progress($sformatf("rings full for %0d cycles: %s at most %0d cycles without injection", window, port_name(watched[i]), silence));
+      if (silence > 150) fail($sformatf("%s injected nothing for %0d cycles with full rings", port_name(watched[i]), silence));
+    end
+    stop_traffic();
+    drain(4000, 1'b0);
+    for (int id = first_id; id < next_id; id++) begin
+      if (flit_state[id] == STATE_DELIVERED && delivered_cycle[id] - first_cycle[id] > longest)
+        longest = delivered_cycle[id] - first_cycle[id];
+    end
+    progress($sformatf("every flit delivered, the slowest %0d cycles after its first pass", longest));
+    if (longest > 2500) fail($sformatf("a flit took %0d cycles with full rings", longest));
+    protocol_drain(200, "throttle livelock");
+  endtask
+
+  // swaps on consecutive cycles into full queues, then exact capacities as entries free
+  task automatic swap_burst_case();
+    int start;
+    int burst;
+    int id;
+    int p;
+    int swap_port [PORTS];
+    int swap_cycle [PORTS][$];
+    int swap_ids [PORTS][$];
+    int injected_before [PORTS];
+    int codes [$];
+    int probe [$];
+    bit swapped;
+
+    burst = 3;
+    inhibit_level = 4'hF;
+    codes = '{1, 0, 1, 0, 2, 3, 2, 3};
+    repeat_code(codes, 0, 56);
+    offer(LCCW, GCW, codes, -1, "gcw filled, heads of classes 1 and 0");
+    offer(GCCW, LCW, codes, -1, "lcw filled, heads of classes 1 and 0");
+    codes = {};
+    repeat_code(codes, 0, 58);
+    offer(LCCW, GCCW, codes, -1, "gccw filled with class 0");
+    probe = '{0, 1, 2, 3};
+    offer(LCCW, GCW, probe, -1, "full gcw");
+    offer(GCCW, LCW, probe, -1, "full lcw");
+
+    // Swap class-0 flits between lcw and gcw on consecutive cycles, then lcw with
+    // gccw on the next, which the head buffer of three flits may not allow.
+    for (p = 0; p < PORTS; p++) begin
+      injected_before[p] = inject_log[p].size();
+      placed_ids[p].delete();
+      take_deflected[p] = 1'b1;
+    end
+    start = now() + 4;
+    for (int i = 0; i < burst; i++) begin
+      place_flit(LCW, KIND_EJECT, GCW, 0, start + i, -1, 1'b0);
+      place_flit(GCW, KIND_EJECT, LCW, 0, start + i, -1, 1'b0);
+    end
+    place_flit(LCW, KIND_EJECT, GCCW, 0, start + burst, -1, 1'b0);
+    place_flit(GCCW, KIND_EJECT, LCW, 0, start + burst, -1, 1'b0);
+    for (int i = 0; i < 12; i++) place_flit(LCCW, KIND_EJECT, GCW, i % 4, start + burst + 1 + i, -1, 1'b0);
+    wait_placements();
+    step(10);
+
+    // every swap moves both flits and injects both heads into the vacated slots
+    for (int i = 0; i <= burst; i++) begin
+      swap_port[GCW] = i < burst ? GCW : GCCW;
+      swap_port[LCW] = LCW;
+      swap_ids[LCW].push_back(placed_ids[LCW][i]);
+      swap_ids[swap_port[GCW]].push_back(placed_ids[swap_port[GCW]][i < burst ? i : 0]);
+      swapped = eject_cycle[swap_ids[LCW][i]] == start + i;
+      if (swapped != (eject_cycle[swap_ids[swap_port[GCW]][$]] == start + i))
+        fail($sformatf("flit %0d of the burst ejected on one ring only", i));
+      else if (!swapped && i < burst) fail($sformatf("swap %0d of the burst did not take place", i));
+      else if (swapped) begin
+        expected_port[swap_ids[LCW][i]] = byte'(swap_port[GCW]);
+        expected_port[swap_ids[swap_port[GCW]][$]] = LCW;
+        swap_cycle[LCW].push_back(start + i);
+        swap_cycle[swap_port[GCW]].push_back(start + i);
+        held[LCW].push_back(0);
+        held[swap_port[GCW]].push_back(0);
+      end
+    end
+    foreach (placed_ids[LCCW][i])
+      if (flit_state[placed_ids[LCCW][i]] != STATE_TAKEN) fail($sformatf("flit %0d admitted into gcw after the burst", i));
+    for (p = 0; p < PORTS; p++) begin
+      if (inject_log[p].size() - injected_before[p] != swap_cycle[p].size())
+        fail($sformatf("%s injected %0d heads for %0d swaps", port_name(p), inject_log[p].size() - injected_before[p], swap_cycle[p].size()));
+      for (int i = 0; i < swap_cycle[p].size() && injected_before[p] + i < inject_log[p].size(); i++) begin
+        id = inject_log[p][injected_before[p] + i];
+        if (delivered_cycle[id] != swap_cycle[p][i] + 3)
+          fail($sformatf("%s head %0d injected at cycle %0d, swap at %0d", port_name(p), i, delivered_cycle[id], swap_cycle[p][i]));
+        if (class_code(sent_flit[id]) != held[p][0])
+          fail($sformatf("%s head %0d of class %0d, expected %0d", port_name(p), i, class_code(sent_flit[id]), held[p][0]));
+        void'(held[p].pop_front());
+      end
+    end
+    progress($sformatf("%0d swaps on consecutive cycles and %0s lcw swap after them, nothing admitted, %s", burst,
+                       swap_cycle[GCCW].size() > 0 ? "a fourth" : "no", held_summary(GCW)));
+
+    // free entries one at a time and probe the capacity of every class
+    probe = '{0, 3, 1, 2, 0, 1, 2, 3};
+    for (int freed = 1; freed <= 3; freed++) begin
+      repeat (freed) release_one(GCW);
+      offer(LCCW, GCW, probe, -1, $sformatf("gcw after %0d normal injections", freed));
+      repeat (freed) release_one(LCW);
+      offer(GCCW, LCW, probe, -1, $sformatf("lcw after %0d normal injections", freed));
+    end
+    protocol_drain(2000, "swap burst");
+  endtask
+
+  // longest injection wait: gcw is inhibited, swaps and meets a throttled flit before the coordinator's answer
+  task automatic longest_wait_case();
+    int reserved_id;
+    int sent;
+    int threshold;
+    int cleared;
+    int t0;
+    int rise;
+    int next_pass;
+    int clear_at;
+    int swap_at;
+    int select_at;
+    int answer_at;
+    int injected_before;
+    int inhibited_before;
+    int codes [$];
+    logic [31:0] data;
+
+    threshold = 100;
+    cleared = 5;
+    inhibit_level = 4'hF;
+    codes = {};
+    repeat_code(codes, 0, 58);
+    repeat_code(codes, 1, 2);
+    offer(GCCW, LCW, codes, -1, "lcw filled with classes 0 and 1");
+    codes = {};
+    repeat_code(codes, 0, 58);
+    offer(LCCW, GCW, codes, -1, "gcw filled with class 0");
+
+    // reserve a class-0 flit on gcw
+    take_deflected[GCW] = 1'b0;
+    send(GCW, KIND_EJECT, LCW, 0, -1, -1, 1'b0, reserved_id, sent);
+    wait_deflections(reserved_id, 4, 300);
+    if (flit_state[reserved_id] != STATE_RING || deflections[reserved_id] != 4) begin
+      fail("class-0 flit on gcw not denied four times");
+      return;
+    end
+
+    // clear the guarantee count with one normal injection, then refill gcw
+    release_one(GCW);
+    t0 = delivered_cycle[last_injected(GCW)];
+    codes = '{0};
+    offer(LCCW, GCW, codes, -1, "gcw refilled");
+
+    // fill the gcw ring with class-1 flits that lcw does not admit
+    set_traffic(GCW, TRAFFIC_EJECT, LCW, 1, 100);
+    at_cycle(t0 + 60);
+    if (ig_req[GCW]) fail("ig_req[0] still high after the normal injection");
+    ahb_read(counter_address(GCW, EVENT_INHIBITED), data);
+    inhibited_before = int'(data);
+    wait_ig(GCW, 1'b1, threshold + 40, rise);
+    if (rise < 0) begin
+      fail("ig_req[0] never rose with gcw starved");
+      return;
+    end
+    if (rise - t0 < threshold || rise - t0 > threshold + 16)
+      fail($sformatf("ig_req[0] rose %0d cycles after the last normal injection, IG_THRESHOLD is %0d", rise - t0, threshold));
+    progress($sformatf("ig_req[0] rose %0d cycles after the last normal injection", rise - t0));
+
+    // keep the reserved flit's passes out of the sequence
+    clear_at = now() + 2;
+    next_pass = sent + 48 * ((clear_at - sent + 47) / 48);
+    if (next_pass <= clear_at + 36) clear_at = next_pass + 2;
+    next_pass = sent + 48 * ((clear_at - sent + 47) / 48);
+    swap_at = clear_at + cleared + 1;
+    select_at = swap_at + 14;
+    answer_at = select_at + 10;
+    injected_before = inject_log[GCW].size();
+
+    // serve another stop first: free slots pass gcw while it stays inhibited
+    clear_from[GCW] = clear_at;
+    clear_to[GCW] = clear_at + cleared - 1;
+
+    // swap a class-0 flit from lcw with a class-1 flit on gcw
+    placed_ids[LCW].delete();
+    place_flit(LCW, KIND_EJECT, GCW, 0, swap_at, -1, 1'b0);
+    wait_placements();
+    at_cycle(swap_at + 6);
+    if (eject_cycle[placed_ids[LCW][0]] != swap_at) fail("lcw flit not swapped");
+    else expected_port[placed_ids[LCW][0]] = GCW;
+    if (inject_log[GCW].size() != injected_before + 1 || delivered_cycle[last_injected(GCW)] != swap_at + 3)
+      fail("gcw did not inject by the swap alone");
+    void'(held[GCW].pop_front());
+    held[GCW].push_back(0);
+    void'(held[LCW].pop_front());
+    held[LCW].push_back(1);
+    if (!ig_req[GCW]) fail("ig_req[0] fell after a swap");
+
+    // free one lcw entry, which the reservation keeps for class 0
+    release_one(LCW);
+    at_cycle(select_at);
+    inhibit_level[GCW] = 1'b0;
+    at_cycle(answer_at);
+    if (count_log(GCW, swap_at + 1, answer_at - 1) != 0) fail("gcw ejected a throttled class-1 flit");
+    if (inject_log[GCW].size() != injected_before + 1) fail("gcw injected before the coordinator's answer");
+    if (!ig_req[GCW]) fail("ig_req[0] fell before the coordinator's answer");
+    progress($sformatf("gcw inhibited for %0d free slots, swapped at %0d and throttled up to %0d", cleared, swap_at, answer_at));
+
+    // answer with a free slot
+    clear_from[GCW] = answer_at;
+    clear_to[GCW] = answer_at;
+    at_cycle(answer_at + 12);
+    if (inject_log[GCW].size() != injected_before + 2 || delivered_cycle[last_injected(GCW)] != answer_at + 3 || !last_inject_empty[GCW])
+      fail("gcw did not inject into the free slot of the answer");
+    else void'(held[GCW].pop_front());
+    if (ig_fall_cycle[GCW] < answer_at || ig_fall_cycle[GCW] > answer_at + 8)
+      fail($sformatf("ig_req[0] fell at cycle %0d, injection at %0d", ig_fall_cycle[GCW], answer_at + 3));
+    progress($sformatf("gcw injected %0d cycles after ig_req[0] rose, ig_req[0] low at %0d", answer_at + 3 - rise, ig_fall_cycle[GCW]));
+    ahb_read(counter_address(GCW, EVENT_INHIBITED), data);
+    if (int'(data) - inhibited_before != cleared)
+      fail($sformatf("inhibited-cycles counter rose by %0d for %0d free slots", int'(data) - inhibited_before, cleared));
+
+    // the reserved flit takes the freed entry
+    at_cycle(next_pass + 6);
+    if (eject_cycle[reserved_id] != next_pass) fail($sformatf("reserved flit not granted at its pass at cycle %0d", next_pass));
+    else expected_port[reserved_id] = LCW;
+    protocol_drain(3000, "longest injection wait");
+  endtask
+
+  // lcw pairs with a reserved gccw flit rather than with its preferred gcw
+  task automatic reserved_partner_case(inout int swapped_ids [$], inout int swapped_ports [$]);
+    int reserved_id;
+    int sent;
+    int at;
+
+    take_deflected[GCCW] = 1'b0;
+    send(GCCW, KIND_EJECT, LCW, -1, -1, -1, 1'b0, reserved_id, sent);
+    wait_deflections(reserved_id, 4, 300);
+    if (flit_state[reserved_id] != STATE_RING || deflections[reserved_id] != 4) begin
+      fail("watched flit on gccw not denied four times with every queue full");
+      return;
+    end
+    at = last_pass[reserved_id] + 48;
+    placed_ids[GCW].delete();
+    placed_ids[LCW].delete();
+    place_flit(GCW, KIND_EJECT, LCW, -1, at, -1, 1'b0);
+    place_flit(LCW, KIND_EJECT, GCW, -1, at, -1, 1'b0);
+    wait_placements();
+    step(8);
+    if (eject_cycle[reserved_id] != at || eject_cycle[placed_ids[LCW][0]] != at || eject_cycle[placed_ids[GCW][0]] == at)
+      fail("lcw not paired with the reserved gccw flit");
+    else begin
+      swapped_ids.push_back(reserved_id);
+      swapped_ports.push_back(LCW);
+      swapped_ids.push_back(placed_ids[LCW][0]);
+      swapped_ports.push_back(GCCW);
+      progress("lcw paired with a reserved gccw flit before its preferred gcw");
+    end
+    take_deflected[GCCW] = 1'b1;
+  endtask
+
+  // pairing of two swaps and of rival candidates
+  task automatic pairing_case();
+    int swapped_ids [$];
+    int swapped_ports [$];
+
+    fill_all_queues();
+    progress("every queue full, rings empty");
+    swap_case("crossed pairs give four flits their preferred queue", LCCW, LCW, GCCW, GCW, 4'b1111,
+              {2'(GCW), 2'(GCCW), 2'(LCW), 2'(LCCW)}, swapped_ids, swapped_ports);
+    swap_case("crossed pairs win three to one", LCW, LCW, GCCW, GCW, 4'b1111,
+              {2'(GCW), 2'(GCCW), 2'(LCW), 2'(LCCW)}, swapped_ids, swapped_ports);
+    swap_case("straight pairs win three to one", LCW, LCW, GCW, GCCW, 4'b1111,
+              {2'(GCCW), 2'(GCW), 2'(LCCW), 2'(LCW)}, swapped_ids, swapped_ports);
+    swap_case("two to two goes to lcw with gcw", LCCW, LCW, GCW, GCCW, 4'b1111,
+              {2'(GCCW), 2'(GCW), 2'(LCCW), 2'(LCW)}, swapped_ids, swapped_ports);
+    swap_case("one to one goes to lcw with gcw", LCW, LCW, GCW, GCW, 4'b1111,
+              {2'(GCCW), 2'(GCW), 2'(LCCW), 2'(LCW)}, swapped_ids, swapped_ports);
+    swap_case("lcw pairs with its preferred gccw", LCW, LCW, GCCW, -1, 4'b0110,
+              {2'(0), 2'(GCCW), 2'(LCW), 2'(0)}, swapped_ids, swapped_ports);
+    swap_case("gccw pairs with its preferred lccw", -1, LCCW, GCCW, GCCW, 4'b1010,
+              {2'(GCCW), 2'(0), 2'(LCCW), 2'(0)}, swapped_ids, swapped_ports);
+    reserved_partner_case(swapped_ids, swapped_ports);
+    foreach (swapped_ids[i]) expected_port[swapped_ids[i]] = byte'(swapped_ports[i]);
+    protocol_drain(2000, "swap pairing");
+  endtask
+
+  task automatic run_stress();
+    int seed;
+    bring_up(2, 1);
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ seed;
+    for (int p = 0; p < PORTS; p++) set_traffic(p, TRAFFIC_EJECT, -1, -1, 100);
+    repeat (200) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (random_below(4) == 0) inhibit_level[p] = ~inhibit_level[p];
+        traffic_class[p] = random_below(5) - 1;
+        traffic_target[p] = random_below(3) - 1;
+        traffic_rate[p] = 60 + random_below(41);
+      end
+      step(50);
+    end
+    drain(5000);
+  endtask
+
+  task automatic run_protocol();
+    bring_up(2, 1);
+    eject_log_on = 1'b1;
+    throttle_clause_case(GCW, 0, 2);
+    throttle_clause_case(GCCW, 0, 3);
+    throttle_clause_case(LCW, 0, 1);
+    throttle_clause_case(LCCW, 1, 3);
+    livelock_case();
+    swap_burst_case();
+    longest_wait_case();
+    pairing_case();
+    check_counters(10'h1DF);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2343,6 +2984,9 @@ module whitney_rbr_tb;
       traffic_target[p] = -1;
       traffic_class[p] = -1;
       traffic_rate[p] = 0;
+      traffic_class_odd[p] = -1;
+      clear_from[p] = -1;
+      clear_to[p] = -2;
       gap_from[p] = -1;
       gap_to[p] = -2;
       take_deflected[p] = 1'b0;
@@ -2390,7 +3034,7 @@ module whitney_rbr_tb;
     scan_in = 8'h0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    max_cycles = test_name == "workload" ? 30000 : 20000;
+    max_cycles = test_name == "workload" ? 30000 : test_name == "guarantee" ? 80000 : 20000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     load_vectors();
     $display("[0] %s: period %0.3f ns, N_CLASSES %0d", test_name, period_ns, N_CLASSES);
@@ -2406,6 +3050,8 @@ module whitney_rbr_tb;
       "ahb": run_ahb();
       "por": run_por();
       "guarantee": run_guarantee();
+      "protocol": run_protocol();
+      "stress": run_stress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
