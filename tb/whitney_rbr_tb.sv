@@ -2716,6 +2716,44 @@ module whitney_rbr_tb;
     protocol_drain(2000, "swap burst");
   endtask
 
+  // Offer the last entries of a queue on consecutive cycles after an idle one, once with the
+  // total as the limit and once with the escape entries that one class is still owed.
+  task automatic last_entries_case(int dest);
+    int source;
+    int codes [$];
+    string name;
+
+    source = partner(dest);
+    name = port_name(dest);
+    inhibit_level = 4'hF;
+
+    // fill 62 entries with every class past its escape entries
+    codes = '{0, 1, 2, 3, 0, 1, 2, 3};
+    repeat_code(codes, 0, 54);
+    offer(source, dest, codes, -1, $sformatf("%s filled to 62", name));
+
+    // offer three flits for the last two entries
+    codes = '{1, 2, 3};
+    offer(source, dest, codes, -1, $sformatf("%s, two entries left after a pause", name));
+
+    // free one entry and offer two flits for it
+    release_one(dest);
+    codes = '{3, 0};
+    offer(source, dest, codes, -1, $sformatf("%s, one entry freed", name));
+    protocol_drain(2000, $sformatf("%s last entries by total", name));
+
+    // fill 60 entries with class 3 still owed both escape entries
+    inhibit_level = 4'hF;
+    codes = '{0, 1, 2, 0, 1, 2};
+    repeat_code(codes, 0, 54);
+    offer(source, dest, codes, -1, $sformatf("%s filled to 60 without class 3", name));
+
+    // offer three flits for two shared entries, then fill the escape entries of class 3
+    codes = '{0, 1, 2, 3, 3, 0};
+    offer(source, dest, codes, -1, $sformatf("%s, two shared entries left after a pause", name));
+    protocol_drain(2000, $sformatf("%s last entries by escape", name));
+  endtask
+
   // longest injection wait: gcw is inhibited, swaps and meets a throttled flit before the coordinator's answer
   task automatic longest_wait_case();
     int reserved_id;
@@ -2919,6 +2957,13 @@ module whitney_rbr_tb;
     throttle_clause_case(GCCW, 0, 3);
     throttle_clause_case(LCW, 0, 1);
     throttle_clause_case(LCCW, 1, 3);
+
+    // hold the reservation on the other port of each pair, with the spare class two codes away
+    throttle_clause_case(GCW, 1, 3, 1'b1);
+    throttle_clause_case(GCCW, 2, 0, 1'b1);
+    throttle_clause_case(LCW, 1, 3, 1'b1);
+    throttle_clause_case(LCCW, 0, 2, 1'b1);
+    for (int dest = 0; dest < PORTS; dest++) last_entries_case(dest);
     livelock_case();
     swap_burst_case();
     longest_wait_case();
