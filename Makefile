@@ -19,6 +19,11 @@ cases:
 bench:
 	signoff run signoff/whitney_rbr.toml --only lock,design,bench --out build/signoff/bench
 
+# flat timing of the assembled design, FLAT_TIMING_ARGS=--placed before the final netlists exist
+.PHONY: flat-timing
+flat-timing:
+	python3 scripts/flat_timing.py $(FLAT_TIMING_ARGS)
+
 -include flow/flow.mk
 
 # CI: the ring port through placement, held to its sign-in checks
@@ -32,3 +37,36 @@ ci-flow: place-rbr_port
 check-floorplan-ci: place-rbr_port
 	$(OPENROAD) -python -no_splash scripts/check_floorplan.py build/rbr_port/3_place.odb
 	$(OPENROAD) -python -no_splash tests/cases/floorplan_broken.py build/rbr_port/3_place.odb
+
+# Own checks beside the sign-off command. They read the routed netlists and
+# databases (final); CHECK_STAGE=3_place reads the placed ones.
+CHECK_STAGE ?= final
+check_netlist = build/$(1)/$(if $(filter final,$(CHECK_STAGE)),final.v,$(CHECK_STAGE).odb)
+SCAN_INPUTS = --top $(call check_netlist,whitney_rbr) --port $(call check_netlist,rbr_port) \
+  --switch $(call check_netlist,rbr_switch) --report build/whitney_rbr/reports/scan_chains.rpt
+
+.PHONY: check-scan check-reset check-targets check-selftest
+
+# scan shift through the top's eight chains
+check-scan:
+	$(PYTHON) scripts/scan_shift.py $(SCAN_INPUTS)
+
+# four-state reset of the RTL top
+check-reset:
+	$(PYTHON) scripts/four_state_reset.py
+
+# SLVT share of every level and the top's plain channels
+check-targets:
+	@status=0; for level in $(LEVELS); do \
+	  $(OPENROAD) -python -no_splash scripts/check_floorplan.py build/$$level/$(CHECK_STAGE).odb \
+	    --only "slvt share,channels" || status=1; \
+	done; exit $$status
+
+# the checks above on their bad inputs
+check-selftest:
+	@status=0; \
+	$(PYTHON) scripts/scan_shift.py --self-test $(SCAN_INPUTS) || status=1; \
+	$(PYTHON) scripts/four_state_reset.py --self-test || status=1; \
+	$(OPENROAD) -python -no_splash tests/cases/targets_broken.py --port build/rbr_port/$(CHECK_STAGE).odb \
+	  --top build/whitney_rbr/$(CHECK_STAGE).odb || status=1; \
+	exit $$status

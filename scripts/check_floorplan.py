@@ -26,6 +26,13 @@ CHAIN_BALANCE = 0.05
 
 MAX_SIGNAL_LAYER = {"rbr_port": "M6", "rbr_switch": "M6", "whitney_rbr": "M7"}
 
+SLVT_SHARE_LIMIT = 25.0
+
+# A gap between partitions counts as placed when rows cover it but for 1 um
+# along each partition, which holds the 0.54 um halo and the row grid.
+CHANNEL_LIMIT_UM = 12.0
+ROW_CLEARANCE_UM = 1.0
+
 EDGE_TOLERANCE_UM = 0.5
 PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 
@@ -52,12 +59,15 @@ def read_pending(path="signoff/pending"):
 
 
 class Report:
-    def __init__(self, level="", pending=None):
+    def __init__(self, level="", pending=None, only=None):
         self.results = []
         self.level = level
         self.pending = pending or {}
+        self.only = only
 
     def check(self, name, function, *args):
+        if self.only and name not in self.only:
+            return
         say(f"checking {name}")
         try:
             problems, summary = function(*args)
@@ -78,6 +88,8 @@ class Report:
             say(f"    ... and {len(problems) - 12} more")
 
     def note(self, name, text):
+        if self.only and name not in self.only:
+            return
         self.results.append((name, "N/A"))
         say(f"N/A  {name}: {text}")
 
@@ -598,6 +610,103 @@ def check_scan(block, level, partition_paths):
     return problems, summary
 
 
+# threshold flavors
+
+def check_slvt_share(block):
+    counts = {"SL": 0, "L": 0, "R": 0}
+    total = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_physical(master):
+            continue
+        total += 1
+        flavor = re.search(r"_ASAP7_75t_(SL|L|R)$", master.getName())
+        if flavor:
+            counts[flavor.group(1)] += 1
+    if total == 0:
+        raise Unreadable("no standard cell in the database")
+    share = 100.0 * counts["SL"] / total
+    summary = (f"SLVT {share:.1f}% of {total} standard cells (at most {SLVT_SHARE_LIMIT:g}%), "
+               f"LVT {100.0 * counts['L'] / total:.1f}%, RVT {100.0 * counts['R'] / total:.1f}%")
+    problems = []
+    if share > SLVT_SHARE_LIMIT:
+        problems.append(f"{counts['SL']} SLVT cells make {share:.1f}% of the standard cells, above {SLVT_SHARE_LIMIT:g}%")
+    return problems, summary
+
+
+# channels between partitions
+
+def facing(first, second, axis):
+    """The gap box between two boxes that face each other along an axis (0 for x), or None."""
+    low, high = (first, second) if first[axis] <= second[axis] else (second, first)
+    other = 1 - axis
+    start, end = max(low[other], high[other]), min(low[other + 2], high[other + 2])
+    if high[axis] < low[axis + 2] - 1e-6 or end - start <= 1e-6:
+        return None
+    box = [0.0] * 4
+    box[axis], box[axis + 2] = low[axis + 2], high[axis]
+    box[other], box[other + 2] = start, end
+    return tuple(box)
+
+
+def channel_gaps(block):
+    """(name, box, axis) of every gap between two partitions or between a partition and the die edge."""
+    die = box_um(block, block.getDieArea())
+    macros = [(inst.getName(), box_um(block, inst.getBBox())) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    gaps = []
+
+    # between partitions, with nothing in between
+    for index, (first, first_box) in enumerate(macros):
+        for second, second_box in macros[index + 1:]:
+            for axis in (0, 1):
+                box = facing(first_box, second_box, axis)
+                if box and box[axis + 2] - box[axis] > 1e-6 and not any(
+                        overlap(box, other_box) > 1e-6 for name, other_box in macros if name not in (first, second)):
+                    gaps.append((f"{first} | {second}", box, axis))
+
+    # toward the die edges
+    for name, box in macros:
+        edges = {"west edge": ((die[0], box[1], box[0], box[3]), 0), "east edge": ((box[2], box[1], die[2], box[3]), 0),
+                 "south edge": ((box[0], die[1], box[2], box[1]), 1), "north edge": ((box[0], box[3], box[2], die[3]), 1)}
+        for edge, (gap, axis) in edges.items():
+            if gap[axis + 2] - gap[axis] > 1e-6 and not any(
+                    overlap(gap, other_box) > 1e-6 for other, other_box in macros if other != name):
+                gaps.append((f"{name} | {edge}", gap, axis))
+    return gaps
+
+
+def placeable_part(block, gap, axis, macros):
+    """The part of a gap that rows may cover, clear of the partitions and inside the core."""
+    core = box_um(block, block.getCoreArea())
+    part = list(gap)
+    for end, sign in ((axis, 1), (axis + 2, -1)):
+        touches = any(abs(box[axis + 2 if sign > 0 else axis] - gap[end]) < 1e-6 for box in macros)
+        if touches:
+            part[end] += sign * ROW_CLEARANCE_UM
+    part = [max(part[0], core[0]), max(part[1], core[1]), min(part[2], core[2]), min(part[3], core[3])]
+    return part if part[2] > part[0] and part[3] > part[1] else None
+
+
+def check_channels(block):
+    macros = [box_um(block, inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if not macros:
+        raise Unreadable("no partition is placed")
+    problems = []
+    listed = []
+    for name, gap, axis in sorted(channel_gaps(block), key=lambda entry: entry[0]):
+        width = gap[axis + 2] - gap[axis]
+        part = placeable_part(block, gap, axis, macros)
+        cover = row_cover(block, part) if part else 0.0
+        if cover >= ROW_COVER:
+            listed.append(f"{name} {width:.2f} um rows")
+            continue
+        listed.append(f"{name} {width:.2f} um plain")
+        if width > CHANNEL_LIMIT_UM:
+            problems.append(f"{name}: a plain channel {width:.2f} um wide, rows cover {100 * cover:.0f}% of it "
+                            f"(at most {CHANNEL_LIMIT_UM:g} um)")
+    return problems, "; ".join(listed)
+
+
 # routing layers
 
 def flow_max_layer(setup_path):
@@ -654,6 +763,7 @@ def main():
     parser.add_argument("--setup", help="flow settings (default: flow/LEVEL/setup.tcl)")
     parser.add_argument("--partition", action="append", default=[], metavar="NAME=DATABASE",
                         help="a partition's placed database, for the top's chains (default: ../NAME/3_place.odb)")
+    parser.add_argument("--only", help="run only these checks, given as a comma-separated list of their names")
     arguments = parser.parse_args()
 
     # read the database and find the level
@@ -672,7 +782,8 @@ def main():
         return 1
     say(f"level {level}")
     try:
-        report = Report(level, read_pending())
+        only = {name.strip() for name in arguments.only.split(",")} if arguments.only else None
+        report = Report(level, read_pending(), only)
     except Unreadable as error:
         say(f"FAIL pending list: {error}")
         say("FLOORPLAN CHECK FAIL")
@@ -698,6 +809,11 @@ def main():
     report.check("orientation", check_orientation, block, level)
     report.check("scan", check_scan, block, level, partitions)
     report.check("routing layers", check_layers, block, level, arguments.setup or os.path.join("flow", level, "setup.tcl"))
+    report.check("slvt share", check_slvt_share, block)
+    if level == "whitney_rbr":
+        report.check("channels", check_channels, block)
+    else:
+        report.note("channels", "the partitions hold no partition")
 
     verdict = "PASS" if report.passed() else "FAIL"
     if verdict == "PASS" and any(status == "OPEN" for _, status in report.results):
