@@ -20,9 +20,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# budget every port at 4 ns
+# Budget every port at 4.5 ns. The top's pins take 4 ns, which leaves the
+# top 0.5 ns of wire and logic before a partition pin.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 4500 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -max 4500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -686,9 +686,13 @@ The partitions' port delays follow from these shares:
      -
      - 663
 
-In the shift mode every port of every level has 4 ns of input and output
-delay, which leaves 1972 ps at the top for a boundary path (10 ns less 28 ps
-and twice 4 ns).
+In the shift mode the top's pins have 4 ns of input and output delay and
+every partition port 4.5 ns. A path from a top pin to a partition pin
+therefore has 0.5 ns at the top, and a path between two partitions has 972 ps
+(10 ns less 28 ps and twice 4.5 ns). With 4 ns at the partitions as well,
+the top had no time for its own wire from a pin to a partition, and the
+first flat timing of the placed netlists overran the ``ring_out``, ``ring_in``
+and ``scan_in`` budgets by 2 to 82 ps in the shift mode.
 
 The shares rest on estimates at the slow corner with the 5% derate, made in
 OpenSTA with the platform's wire resistance and capacitance. An ``SDFHx2``

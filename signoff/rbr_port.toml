@@ -94,12 +94,12 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Every port in scan shift at 100 MHz
+# Every port in scan shift at 100 MHz: the top's 4 ns at its pins and 0.5 ns of its own
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
