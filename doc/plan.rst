@@ -234,6 +234,16 @@ channel. SRAM clock pins hang on the register tree. Clock gates are
 ``scan_en`` on the test enable. They gate the wide enabled registers: ``P_WR``,
 ``P_SYN``, the head buffer, ``T_EJ`` and ``S_OUT``.
 
+Each level's tree is built from LVT buffers (``BUFx12f`` at the root,
+``BUFx4`` to ``BUFx8`` below), with sinks clustered 20 at a time within 40 um.
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the tree builder would give the macros a tree of their own. Each SRAM
+then gets one buffer beside its clock pins, driven from two levels above the
+nearest leaf of the ungated tree. The SRAM is so clocked about 40 ps ahead of
+the registers around it, which covers most of its 50 ps hold time on the write
+inputs and lets the read data out earlier. The port budgets count from the
+registers' mean clock arrival, so the SDC is read again once the tree exists.
+
 Scan
 ----
 
@@ -280,12 +290,24 @@ crosses a partition only on M7, which runs vertically. The global return paths
 therefore run east and west in the north band. Each short edge carries 570
 global ring pins.
 
+Routing
+-------
+
+Global routing holds back 15% of every layer. With the platform's 25%, the
+port overflowed by about 440 above its SRAM line once the tree and the hold
+buffers were in, and clock leaves detoured by up to 80 ps. Setup and hold are
+repaired on the global routes, and the design is then routed globally again.
+The rows are filled with decap and filler cells before detailed routing, so
+the router keeps its wires clear of their metal. The SRAMs sit on the M4 track
+grid, because their pins lie 12 nm above a multiple of 48 nm; off that grid
+the router found no access to some of them.
+
 Power grid
 ----------
 
 Partitions use M1 rails and M5 and M6 straps, with wide M5 straps at most
 2.7 um apart over the SRAMs to reach their M4 supply pins, and bring their
-supplies out on M6. The top has an M8 and M9 mesh, denser over the SRAM lines,
+supplies out on M6. The top has an M8 and M9 mesh,
 joined down to every partition M6 strap through M7. The grid is fed at the
 chip's power bumps, modelled as pad shapes on the M9 straps on a 30 um pitch
 for each rail, VDD and VSS staggered. That bump pitch is a requirement that the
@@ -423,7 +445,10 @@ registers. Every minimum input and output delay is 0.
 
 The shares follow the strip as the flow sizes it from the first synthesis:
 ports 104.6 um long and 40.5 um tall, a switch 40.1 um wide that spans both
-rows, station channels of 10 um and a die of about 301 by 108 um. Each switch
+rows, station channels of 10 um and a die of about 301 by 108 um. The ports
+have since grown to 59.4 um (Routing). The strip's length, the station
+channels and the facing of the switch pins stay as they were, so the
+horizontal paths keep their length, and the die grows to about 301 by 152 um. Each switch
 pin sits at the height and on the layer of the port pin that it faces, so a
 wire between the port and the switch runs straight across its station channel,
 and the top keeps only 30 ps of those paths.

@@ -12,7 +12,8 @@ set_thread_count $::env(OPENROAD_THREADS)
 read_platform_lefs
 source $flow_dir/$design/setup.tcl
 read_corner_libraries [list $corner]
-read_db $build_dir/3_place.odb
+set source_stage $::env(ABSTRACT_SOURCE)
+read_db $build_dir/$source_stage.odb
 
 # Read the constraints without input drivers, which write_timing_model would
 # add to every arc of the view
@@ -27,14 +28,36 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $sdc
+set ::clock_tree_built [expr {$source_stage eq "final"}]
 read_sdc $build_dir/abstract_$corner.sdc
 set_flow_rc
-estimate_parasitics -placement
+if {$source_stage eq "final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the views
 set_clock_latency -source 0 [all_clocks]
 log_step "write ${design}_$corner.lib"
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+
+if {$source_stage ne "final"} {
+  # Zero the view's clock tree paths. Before the tree is built a gated clock
+  # net is one ICGx1 driving up to 288 flops (900 ps), and the top, timed with
+  # ideal clocks, took that as insertion delay and moved every output arc
+  # 900 ps earlier.
+  set file [open $build_dir/${design}_$corner.lib]
+  set view [read $file]
+  close $file
+  set tree_path {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")}
+  set count [regsub -all $tree_path $view {\10.0\20.0\3} view]
+  set file [open $build_dir/${design}_$corner.lib w]
+  puts -nonewline $file $view
+  close $file
+  log_step "zeroed $count clock tree paths"
+}
 if {$corner eq "slow"} {
   log_step "write $design.lef"
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

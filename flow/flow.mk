@@ -7,20 +7,23 @@ LIBRARY_DIR := $(BUILD_ROOT)/asap7
 CLOCK_PERIOD_PS := 941
 
 # Runs repeat exactly only at a fixed thread count. Run at most two levels
-# side by side (make -j2).
+# side by side (make -j2). Detailed routing takes 8 threads, the other stages 4.
 OPENROAD_THREADS := 4
+ROUTE_THREADS := 8
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
+KLAYOUT ?= klayout
 
 PARTITIONS := rbr_port rbr_switch
 LEVELS := $(PARTITIONS) whitney_rbr
-CORNERS := slow fast
+CORNERS := slow typical fast
 
-export PLATFORM_DIR LIBRARY_DIR OPENROAD_THREADS
+export PLATFORM_DIR LIBRARY_DIR OPENROAD_THREADS ROUTE_THREADS
 
-.PHONY: synth floorplan place abstract images FORCE
+.PHONY: synth floorplan place abstract images gds FORCE
+gds: $(foreach level,$(LEVELS),gds-$(level))
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level)) images
@@ -29,7 +32,7 @@ images: $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/place.png)
 FORCE:
 
 # Tool versions enter every checksum, so a new tool reruns the flow
-TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null) $(shell $(OPENROAD) -version 2>/dev/null)
+TOOL_VERSIONS = $(shell $(YOSYS) -V 2>/dev/null) $(shell $(OPENROAD) -version 2>/dev/null)
 
 # Rewrite a checksum file only when the content of its inputs or the given
 # settings change. Stages depend on these files and not on the sources' dates,
@@ -41,7 +44,7 @@ define update_checksum
 endef
 
 # Unpack the Liberty views once
-LIBERTY_SOURCES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,\
+LIBERTY_SOURCES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib.gz \
@@ -135,30 +138,86 @@ $(BUILD_ROOT)/$(1)/reports/congestion.rpt: $(BUILD_ROOT)/$(1)/3_place.odb flow/c
 	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/congestion.log flow/congestion.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) congestion-$(1)
+$(BUILD_ROOT)/$(1)/cts.sum: FORCE $(BUILD_ROOT)/$(1)/3_place.odb $(call sdc_file,$(1)) \
+  $(wildcard flow/lib/*.tcl) flow/cts.tcl flow/$(1)/setup.tcl $(PLACE_INPUTS_$(1))
+	$$(call update_checksum,$(OPENROAD_THREADS))
+
+$(BUILD_ROOT)/$(1)/4_cts.odb: $(BUILD_ROOT)/$(1)/cts.sum
+	@echo "Building the clock tree of $(1)"
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/cts.log flow/cts.tcl
+
+$(BUILD_ROOT)/$(1)/grt.sum: FORCE $(BUILD_ROOT)/$(1)/4_cts.odb $(call sdc_file,$(1)) \
+  $(wildcard flow/lib/*.tcl) flow/grt.tcl flow/$(1)/setup.tcl
+	$$(call update_checksum,$(OPENROAD_THREADS))
+
+$(BUILD_ROOT)/$(1)/5_1_global_route.odb: $(BUILD_ROOT)/$(1)/grt.sum
+	@echo "Routing $(1) globally"
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/grt.log flow/grt.tcl
+
+$(BUILD_ROOT)/$(1)/route.sum: FORCE $(BUILD_ROOT)/$(1)/5_1_global_route.odb $(call sdc_file,$(1)) \
+  $(wildcard flow/lib/*.tcl) flow/route.tcl flow/fill.tcl flow/$(1)/setup.tcl
+	$$(call update_checksum,$(ROUTE_THREADS))
+
+$(BUILD_ROOT)/$(1)/5_route.odb: $(BUILD_ROOT)/$(1)/route.sum
+	@echo "Routing $(1)"
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/route.log flow/route.tcl
+
+$(BUILD_ROOT)/$(1)/finish.sum: FORCE $(BUILD_ROOT)/$(1)/5_route.odb $(call sdc_file,$(1)) \
+  $(wildcard flow/lib/*.tcl) flow/finish.tcl flow/$(1)/setup.tcl
+	$$(call update_checksum,$(OPENROAD_THREADS))
+
+$(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/final.def $(BUILD_ROOT)/$(1)/final.v $(BUILD_ROOT)/$(1)/final.spef &: \
+  $(BUILD_ROOT)/$(1)/finish.sum
+	@echo "Extracting $(1)"
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/finish.log flow/finish.tcl
+
+$(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/final.def flow/gds.py $(GDS_INPUTS_$(1))
+	@echo "Streaming out $(1)"
+	$(KLAYOUT) -zz -rd design=$(1) -rd build_dir=$(BUILD_ROOT)/$(1) -rd platform_dir=$(PLATFORM_DIR) \
+	  -rd extra_lefs="$(GDS_LEFS_$(1))" -rd extra_gds="$(GDS_INPUTS_$(1))" -r flow/gds.py \
+	  > $(BUILD_ROOT)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/gds.log; exit 1; }
+
+$(BUILD_ROOT)/$(1)/final.png: $(BUILD_ROOT)/$(1)/final.odb flow/image.tcl
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/final_image.log flow/image.tcl
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) congestion-$(1) cts-$(1) grt-$(1) route-$(1) finish-$(1) gds-$(1)
 synth-$(1): $(BUILD_ROOT)/$(1)/synth.v
 floorplan-$(1): $(BUILD_ROOT)/$(1)/2_floorplan.odb
 place-$(1): $(BUILD_ROOT)/$(1)/3_place.odb
 image-$(1): $(BUILD_ROOT)/$(1)/place.png
 congestion-$(1): $(BUILD_ROOT)/$(1)/reports/congestion.rpt
+cts-$(1): $(BUILD_ROOT)/$(1)/4_cts.odb
+grt-$(1): $(BUILD_ROOT)/$(1)/5_1_global_route.odb
+route-$(1): $(BUILD_ROOT)/$(1)/5_route.odb
+finish-$(1): $(BUILD_ROOT)/$(1)/final.odb
+gds-$(1): $(BUILD_ROOT)/$(1)/final.gds $(BUILD_ROOT)/$(1)/final.png
 endef
 
 # Timing views and abstract of a placed partition, one session per corner
 define abstract_rules
-$(BUILD_ROOT)/$(1)/abstract.sum: FORCE $(BUILD_ROOT)/$(1)/3_place.odb $(call sdc_file,$(1)) \
+$(BUILD_ROOT)/$(1)/abstract.sum: FORCE $(BUILD_ROOT)/$(1)/$(ABSTRACT_SOURCE).odb $(call sdc_file,$(1)) \
   $(wildcard flow/lib/*.tcl) flow/abstract.tcl
-	$$(call update_checksum,$(OPENROAD_THREADS))
+	$$(call update_checksum,$(OPENROAD_THREADS) $(ABSTRACT_SOURCE))
 
 $(BUILD_ROOT)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD_ROOT)/$(1)/$(1)_$(corner).lib) &: $(BUILD_ROOT)/$(1)/abstract.sum
 	@echo "Writing the abstract of $(1)"
 	$(foreach corner,$(CORNERS),DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
-	  ABSTRACT_CORNER=$(corner) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/abstract_$(corner).log flow/abstract.tcl && ) true
+	  ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/abstract_$(corner).log flow/abstract.tcl && ) true
 
 .PHONY: abstract-$(1)
 abstract-$(1): $(BUILD_ROOT)/$(1)/$(1).lef
 endef
 
-# The top needs the placed partitions' abstracts
+# The top needs the partitions' abstracts, timing views and layouts, from the
+# routed partitions unless ABSTRACT_SOURCE names an earlier stage
+ABSTRACT_SOURCE ?= final
+GDS_LEFS_whitney_rbr := $(foreach level,$(PARTITIONS),$(BUILD_ROOT)/$(level)/$(level).lef)
+GDS_INPUTS_whitney_rbr := $(foreach level,$(PARTITIONS),$(BUILD_ROOT)/$(level)/final.gds)
 PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD_ROOT)/$(level)/$(level).lef \
   $(foreach corner,$(CORNERS),$(BUILD_ROOT)/$(level)/$(level)_$(corner).lib))
 FLOORPLAN_INPUTS_whitney_rbr := $(PARTITION_VIEWS)

@@ -37,11 +37,39 @@ foreach region [[ord::get_db_block] getRegions] {
 # Stitch the scan chains by location
 eval $scan_stitching
 
-# Buffer the ports and repair slew, load and fanout
+# Take the port buffers off ports that run straight to a partition pin. The
+# partition's own port buffer already drives or loads that pin, and at the
+# top the extra buffers had no rows next to the south edge and congested it.
+proc take_buffers_off_feedthroughs {pattern} {
+  if {$pattern eq ""} return
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp -- $pattern [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}
+
+# Buffer the ports and repair slew, load and fanout. Repeaters go in at least
+# every 100 um, because the configuration wires from the register block to the
+# east ports ran 250 um unbuffered and lost 220 ps at global route.
 estimate_parasitics -placement
 log_step "repair design"
 buffer_ports -inputs -outputs
-repair_design
+take_buffers_off_feedthroughs $feedthrough_ports
+
+# Free the scan enable while slew and load are repaired. Held at 0 by the
+# functional mode, it was left as one net of 1,400 pins with a 20 ns slew.
+unset_case_analysis [get_ports scan_en]
+repair_design -max_wire_length 100
+set_case_analysis 0 [get_ports scan_en]
 save_stage 3_2_repaired
 
 # Legalize

@@ -97,15 +97,36 @@ proc bterm_net {name} {
   return $net
 }
 
-# Let the port take its value from another net. The old net is removed when
-# nothing else uses it.
+# Let the port take its value from another net. A tie cell left without a
+# load is removed with its net. An old net that still links two chains is
+# renamed, because write_verilog would otherwise write it as the port itself
+# and give the port two drivers.
 proc drive_bterm {name net} {
-  set bterm [[ord::get_db_block] findBTerm $name]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
-  if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+  if {$old eq "NULL"} return
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set loads [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] > 0} break
+    set drivers [lmap iterm [$old getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set next "NULL"
+    foreach driver $drivers {
+      set inst [$driver getInst]
+      if {![regexp {^(TIELO|TIEHI|BUF)} [[$inst getMaster] getName]]} continue
+      set input [$inst findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $inst
+    }
     odb::dbNet_destroy $old
+    set old $next
+  }
+  if {$old ne "NULL" && [$old getName] eq $name} {
+    $old rename scan_link_[regsub -all {[^0-9]} $name {}]
   }
 }
 
@@ -138,7 +159,7 @@ proc stitch_partition_chains {} {
 # the top's own flops into the port chain that the netlist connects to
 # scan_in[c], and out of it to scan_out[c]. Chains 1 and 3 take a switch
 # chain after their port chain instead of top flops.
-proc stitch_top_chains {port_length switch_length} {
+proc stitch_top_chains {port_lengths switch_lengths} {
   set block [ord::get_db_block]
   set switch_chain {1 0 3 1}
 
@@ -171,7 +192,7 @@ proc stitch_top_chains {port_length switch_length} {
     # Top flops ahead of the port chain
     $port_in disconnect
     $port_in connect [thread_flops $in_net $piece]
-    set length [expr {[llength $piece] + $port_length}]
+    set length [expr {[llength $piece] + [dict get $port_lengths [expr {$chain % 2}]]}]
 
     # Switch chain behind it
     if {[dict exists $switch_chain $chain]} {
@@ -180,7 +201,7 @@ proc stitch_top_chains {port_length switch_length} {
       $switch_in disconnect
       $switch_in connect $out_net
       drive_bterm scan_out\[$chain\] [output_net $switch scan_out\[[dict get $switch_chain $chain]\]]
-      incr length $switch_length
+      incr length [dict get $switch_lengths [dict get $switch_chain $chain]]
     }
     lappend lengths $chain $length
   }

@@ -17,6 +17,11 @@ foreach flavor {LVT RVT SLVT} {
 }
 set dff_library [lindex [glob $library_dir/asap7sc7p5t_SEQ_LVT_SS_*.lib] 0]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set slvt_limit 0.25
+
+proc select_list {pattern} {
+  return [lsearch -all -inline -not [split [string trim [tee -q -s result.string select -list $pattern]] "\n"] {}]
+}
 
 # Read cells and macros as black boxes
 foreach file $liberty_files {
@@ -92,7 +97,19 @@ set constraint_file $build_dir/abc.constr
 set file [open $constraint_file w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898"
 close $file
+design -save unmapped
 abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $period_ps
+
+# Map again without SLVT when it passes its share of the cells. Placement
+# then swaps SLVT in only where the slack needs it.
+set cells [llength [select_list t:*_ASAP7_75t_*]]
+set slvt [llength [select_list t:*_ASAP7_75t_SL]]
+if {$slvt > $slvt_limit * $cells} {
+  log "SLVT share [expr {100 * $slvt / $cells}]% is over [expr {100 * $slvt_limit}]%, mapping without SLVT"
+  design -load unmapped
+  abc -script $abc_script {*}$liberty_args {*}$dont_use_args -dont_use *_ASAP7_75t_SL \
+    -constr $constraint_file -D $period_ps
+}
 splitnets
 opt_clean -purge
 
@@ -109,9 +126,6 @@ if {[llength $kept_modules] > 0} {
 
 # Swap every flop for its scan twin, with the shift enable on scan_en and the
 # scan input held low until the chains are stitched after placement
-proc select_list {pattern} {
-  return [lsearch -all -inline -not [split [string trim [tee -q -s result.string select -list $pattern]] "\n"] {}]
-}
 
 yosys cd $top
 set other_flops [string trim [tee -q -s result.string select -list t:DFF* t:DHL* %u t:DLL* %u t:ASYNC* %u t:DFFHQNx* %d]]

@@ -109,9 +109,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the chains by location after global placement, and scan_en is held low in functional operation"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow stitches the scan chains by location after global placement, and scan_en is held low in functional operation"

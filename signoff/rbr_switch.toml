@@ -16,6 +16,11 @@ name = "shift"
 sdc = ["constraints/rbr_switch_shift.sdc"]
 
 
+# The SRAM model, for the top's bench that exercises the switch in place
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 # Port budgets derived from the floorplan (Whitney-RBR implementation plan, Budgets)
 
 # Requests from the ports: port 460 ps, top 30, switch 423 to the grant register

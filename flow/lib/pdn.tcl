@@ -29,10 +29,8 @@ proc build_partition_grid {} {
 }
 
 # Top grid: rails and M5/M6 straps for the top's own rows, M7 straps that land
-# on every partition M6 strap, and an M8/M9 mesh. M8 doubles over the two SRAM
-# lines, which lie on either side of the middle channel.
+# on every partition M6 strap, and an M8/M9 mesh
 proc build_top_grid {} {
-  global south_row_y north_row_y port_height
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
@@ -45,10 +43,6 @@ proc build_top_grid {} {
   add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.2
   add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
-  set sram_band_y [expr {$south_row_y + $port_height - 28.6}]
-  set sram_band_count [expr {int((($north_row_y + 28.6) - $sram_band_y) / 10.8)}]
-  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 \
-    -offset [expr {$sram_band_y + 5.4 - 0.54}] -number_of_straps $sram_band_count
   add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 13.4 -pitch 30.0 -offset 6.0
   add_pdn_connect -grid top -layers {M1 M2}
   add_pdn_connect -grid top -layers {M2 M5}

@@ -31,7 +31,7 @@ proc read_corner_libraries {corners} {
   suppress_message STA 1111
   define_corners {*}$corners
   foreach corner $corners {
-    set tag [dict get {slow SS fast FF} $corner]
+    set tag [dict get {slow SS typical TT fast FF} $corner]
     foreach file [lsort [glob $library_dir/asap7sc7p5t_*_${tag}_*.lib]] {
       read_liberty -corner $corner $file
     }

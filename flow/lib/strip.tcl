@@ -1,14 +1,15 @@
 # Strip geometry of Whitney-RBR
 
 # Partition sizes in um. The port width holds the SRAM line. The port height
-# carries the 590 switch-side pins on M4 and M6 and leaves 11 um of rows above
-# the SRAM line, because over an SRAM only M6 runs east and west, and the pass
-# path and the queue data cross the line. The switch width carries the crossbar
+# leaves 30 um of rows above the SRAM line, because over an SRAM only M6 runs
+# east and west, and about 830 wires of the pass path and the queue cross the
+# line. With 19 um the routed port's detailed router stalled near 4,600
+# violations. The switch width carries the crossbar
 # between the north and south rows on M3 and M5. The north band holds the
 # register block and its counters above the west port, next to the AHB-Lite
 # pins, besides the return paths.
 set port_width 104.64
-set port_height 40.5
+set port_height 59.4
 set switch_width 40.056
 set middle_channel 4.056
 set west_margin 16.032

@@ -15,7 +15,12 @@ set sram_width 8.36
 set pin_channel 15.66
 set west_rows 14.364
 set x [expr {$core_margin_x + $west_rows}]
-set y $core_margin_y
+
+# Put the SRAMs on the M4 track grid. Their pins lie 12 nm above a multiple of
+# 48 nm, as the tracks do, so the origin must sit on a multiple of 48 nm. At
+# the core's 0.54 um the pins fell between tracks and the router found no
+# access to some of them (DRT-0255).
+set y [expr {ceil($core_margin_y / 0.048 - 1e-6) * 0.048}]
 foreach name $sram_names orientation {MY R0 MY R0 MY} {
   log_step "place $name at $x $y $orientation"
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact

@@ -16,4 +16,5 @@ set max_routing_layer M6
 # Placement and scan
 set place_density 0.60
 set placement_modes {-timing_driven -routability_driven}
+set feedthrough_ports {}
 set scan_stitching stitch_partition_chains

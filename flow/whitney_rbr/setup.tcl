@@ -17,9 +17,11 @@ set partition_dir [file dirname $build_dir]
 foreach partition {rbr_port rbr_switch} {
   read_lef $partition_dir/$partition/$partition.lef
 }
-set extra_liberty [dict create \
-  slow [list $partition_dir/rbr_port/rbr_port_slow.lib $partition_dir/rbr_switch/rbr_switch_slow.lib] \
-  fast [list $partition_dir/rbr_port/rbr_port_fast.lib $partition_dir/rbr_switch/rbr_switch_fast.lib]]
+set extra_liberty [dict create]
+foreach corner {slow typical fast} {
+  dict set extra_liberty $corner [list $partition_dir/rbr_port/rbr_port_$corner.lib \
+    $partition_dir/rbr_switch/rbr_switch_$corner.lib]
+}
 
 # Placement and scan, with the partitions' chain lengths for the report
 set place_density 0.65
@@ -28,11 +30,12 @@ set place_density 0.65
 # region, and with the north band fenced the placer diverged (GPL-0305)
 # whenever it kept them.
 set placement_modes {-timing_driven -routability_driven -keep_resize_below_overflow 0}
-proc chain_length {partition} {
+set feedthrough_ports {^(gcw|gccw|lcw|lccw)_(in|out)_}
+proc chain_lengths {partition} {
   global partition_dir
   set file [open $partition_dir/$partition/reports/scan_chains.rpt]
-  set lengths [lsearch -all -inline -regexp [split [read $file] "\n"] {^[0-9]}]
+  set lengths [join [lsearch -all -inline -regexp [split [read $file] "\n"] {^[0-9]}]]
   close $file
-  return [lindex [lindex $lengths 0] 1]
+  return $lengths
 }
-set scan_stitching [list stitch_top_chains [chain_length rbr_port] [chain_length rbr_switch]]
+set scan_stitching [list stitch_top_chains [chain_lengths rbr_port] [chain_lengths rbr_switch]]

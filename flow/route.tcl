@@ -1,0 +1,42 @@
+# Detailed routing stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+set design $::env(DESIGN_NAME)
+source $flow_dir/lib/platform.tcl
+source $flow_dir/lib/stage.tcl
+source $flow_dir/fill.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set start_time [clock seconds]
+
+# Read the globally routed design
+read_platform_lefs
+source $flow_dir/$design/setup.tcl
+read_corner_libraries {slow fast}
+read_db $build_dir/5_1_global_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Fill the rows ahead of routing, so that the router keeps its wires clear of
+# the decap cells' metal
+fill_rows
+check_placement -verbose
+global_connect
+
+# Route in detail
+log_step "detailed route"
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+log_step "detailed route left $violations violations"
+
+# Check antennas. The tech LEF holds no antenna rules, so the check reports
+# for the record only.
+check_antennas -report_file $report_dir/antenna.rpt
+
+# Report and save
+estimate_parasitics -placement
+report_stage_cells 5_route
+log_step "routing took [expr {[clock seconds] - $start_time}] s"
+save_stage 5_route
