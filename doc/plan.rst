@@ -358,6 +358,44 @@ the 1,144 flops of ``S_OUT``. The 40 counters make two thirds of the top. The
 sign-off size limits (40,000 cells for each partition and 24,000 for the top's
 own cells) hold with a wide margin.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8cb12af``, the last commit that changed
+``rtl/``. From here on an RTL change needs a reason from a report, a review or
+a failing test, named in its commit. The first such change is due: the port
+queue's credit assertion fires before the first reset when gate-level
+simulation starts from random state (the switch's sign-off run of commit
+``fba63bd``, check ``gatesim``).
+
+At the freeze the floorplan gives this die outline, which becomes a target of
+the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``whitney_rbr`` die
+     - 301.464
+     - 151.944
+     - 45,806
+   * - ``rbr_port``
+     - 104.640
+     - 59.400
+     - 6,216
+   * - ``rbr_switch``
+     - 40.056
+     - 122.952
+     - 4,925
+
+The starting utilizations of 54% and 50% would give partitions about half as
+large. The port is held at 59.4 um tall instead, because its detailed route
+stalled near 4,600 violations at 48.6 um (Routing), so the utilizations stay
+below target and are listed as open.
+
 Protocol models
 ---------------
 

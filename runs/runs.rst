@@ -3,8 +3,9 @@ Runs
 
 One row for each run of the flow that decided something. WNS and TNS are
 setup slack at the slow corner (SS, 0.63 V, 100 C, 5% derates, 28 ps
-uncertainty) before the clock tree, hold is at the fast corner before the
-clock tree, and overflow is the global router's total. Cells count every
+uncertainty) and hold is at the fast corner, at the stage that the row names
+(before the clock tree up to run 6). Overflow is the global router's total,
+and DRC counts the detailed router's violations. Cells count every
 placed instance, taps included. A record of each run is beside this table.
 
 .. list-table::
@@ -87,3 +88,69 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 
      - placement checks
+   * - 7
+     - ``rbr_port``
+     - detailed route, 48.6 um tall
+     - 
+     - 
+     - 
+     - 37 to 63
+     - stopped, DRT-0255
+     - 
+     - 
+     - first route
+   * - 8
+     - ``rbr_port``
+     - detailed route, SRAMs on the track grid
+     - −56.0 at global route
+     - −2,225.5
+     - −32.9
+     - 6 to 63
+     - 4,620 after round 2, stopped
+     - 
+     - 
+     - first route
+   * - 9
+     - ``rbr_switch``
+     - routed and extracted
+     - −36.2
+     - −102.9
+     - −7.1
+     - 0
+     - 0
+     - 12,168 before fill
+     - 1,388 cells
+     - first route
+   * - 10
+     - ``rbr_switch``
+     - routed, GDS, sign-off run
+     - −29.2 (sign-off)
+     - 
+     - −9.4 (sign-off)
+     - 0
+     - 0
+     - 13,932
+     - 1,541 cells, 33.6% utilization
+     - first route
+   * - 11
+     - ``rbr_port``
+     - detailed route, 59.4 um tall
+     - −14.3 at global route
+     - −204.8
+     - −26.7
+     - 0
+     - 381 after round 16, running
+     - 
+     - 
+     - first route
+   * - 12
+     - ``whitney_rbr``
+     - global route on provisional port views
+     - −21.2 after the tree (−173.4 at global route)
+     - −1,237.9
+     - −27.5
+     - 
+     - not run
+     - 14,946 after the tree
+     - 17% utilization
+     - first route
