@@ -363,10 +363,11 @@ RTL freeze
 
 The RTL is frozen at commit ``8cb12af``, the last commit that changed
 ``rtl/``. From here on an RTL change needs a reason from a report, a review or
-a failing test, named in its commit. The first such change is due: the port
-queue's credit assertion fires before the first reset when gate-level
-simulation starts from random state (the switch's sign-off run of commit
-``fba63bd``, check ``gatesim``).
+a failing test, named in its commit. The first such change followed the switch's
+sign-off run of commit ``fba63bd``: its gate-level runs stopped on the port
+queue's credit assertion, which fired before the first reset because the runs
+start from random state. The assertion now waits for a first reset, and the
+switch's ``gatesim`` check then passed.
 
 At the freeze the floorplan gives this die outline, which becomes a target of
 the design.

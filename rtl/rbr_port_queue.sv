@@ -120,8 +120,15 @@ module rbr_port_queue
   // check the credit limit
   assign unread = write_pointer - read_pointer;
 
+  // Hold the check off until a first reset has acted. Gate-level runs start
+  // from random state, where the pointers and the write are arbitrary.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_local_n & write_valid) begin
+    if (!reset_local_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen & reset_local_n & write_valid) begin
       assert (unread + POINTER_W'(read_ahead) < POINTER_W'(QUEUE_DEPTH));
     end
   end

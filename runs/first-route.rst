@@ -106,9 +106,11 @@ four:
 
 The output misses are an ``INVx1`` driving the wire to the port buffer, which
 repair at global routing had passed with 8 ps to spare: the estimate from
-global routes was 46 ps more hopeful than the extraction. The assertion fires
-at time 0, from the random start, because nothing holds it off until the
-local reset has acted; it needs the first RTL change after the freeze.
+global routes was 46 ps more hopeful than the extraction. The assertion fired
+at time 0, from the random start, because nothing held it off until the
+local reset had acted. It now waits for a first reset, the first RTL change
+after the freeze, and ``signoff run signoff/rbr_switch.toml --only gatesim``
+then passed on the same netlists.
 
 Top on provisional views
 ------------------------
@@ -120,9 +122,17 @@ not ended. Placed, setup was −1.7 ps. The tree builder balanced the top's
 registers against the ports' 245 ps of internal insertion and overshot: the
 register block's flops were clocked at 535 ps, the ports' clock pins at 172
 ps, and the configuration paths into the ports missed by 112 ps before repair
-(−21.2 ps after it). At global routing setup fell to −173.4 ps. These figures
-do not come from ``make``, which builds the top only on the routed ports'
-views.
+(−21.2 ps after it). At global routing setup fell to −173.4 ps, and to −189.5 ps
+after repair and a second route (hold −33.5 ps): the configuration register
+``obs_threshold[5]`` was clocked at 632 ps, 219 ps of it in one leaf buffer at
+the end of a long wire across the north band, and its value reached
+``u_port_lccw`` 268 ps later. The configuration registers are written once
+and then held, so a placement beside the ports, a register stage per port or
+a multicycle path proved by an assertion are the choices for the next pass.
+Global routing of the top also overflowed by 13,331, 8,044 of it on M3,
+with 21% of the resources in use, so the overflow is local and the
+congestion map is the next thing to read. These figures do not come from
+``make``, which builds the top only on the routed ports' views.
 
 Not done
 --------

@@ -146,10 +146,10 @@ placed instance, taps included. A record of each run is beside this table.
    * - 12
      - ``whitney_rbr``
      - global route on provisional port views
-     - −21.2 after the tree (−173.4 at global route)
-     - −1,237.9
-     - −27.5
-     - 
+     - −189.5 at global route (−21.2 after the tree)
+     - −53,386.3
+     - −33.5
+     - 13,331 (M3 8,044)
      - not run
      - 14,946 after the tree
      - 17% utilization

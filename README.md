@@ -30,14 +30,15 @@ This is the first full pass, cut before it reached the top: the switch is
 routed, streamed to GDS and run through the whole sign-off command; the port
 is in detailed routing; the top is placed, its clock tree built and globally
 routed on provisional port views. **Nothing is signed off.** The RTL is
-frozen at commit `8cb12af` (doc/plan.rst, RTL freeze). The figures below come
+frozen at commit `8cb12af` (doc/plan.rst, RTL freeze), and one change
+since, with its reason: the queue's credit assertion waits for a first reset. The figures below come
 from the flow of commit `fba63bd` and the runs named in them
 (`runs/runs.rst`); the bench figures from the switch's sign-off run of that
 commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | switch: setup −29.2 ps (10 outputs), hold −9.4 ps (rst_n input) after routing and extraction; port and top not routed | sign-off run 10 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | switch: setup −29.2 ps (10 outputs), hold −9.4 ps (rst_n input) after routing and extraction; port −14.3 ps and top −189.5 ps at global route (top on provisional port views) | sign-off run 10, runs 11, 12 |
 | Clock, shift | 10 ns | switch: setup +4.83 ns, hold −9.4 ps | sign-off run 10 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
@@ -79,12 +80,12 @@ Open, and listed in signoff/pending:
   reset input, and 23 pins exceed the slew limit by 9 ps. The flow has no
   post-route ECO yet: a scripted one reported 205,780 router violations in
   its first pass and was taken out (runs/first-route).
-- The switch's gate-level simulation stops on the port queue's credit
-  assertion from the random start, before the first reset.
 - 14 of 30 switch mutants are caught by the top's bench.
 - Starting utilization below target at both partitions, and a strip of
   2.0:1 instead of about 6:1.
 - The top's scan chains differ by 15% in length.
+- At the top, the configuration registers reach the ports 190 ps late at
+  global routing and the global route overflows by 13,331 (run 12).
 - The stored class copies (DR-17) cannot be reached from the top-level pins.
 
 ## Using it
