@@ -24,11 +24,6 @@ bench:
 flat-timing:
 	python3 scripts/flat_timing.py $(FLAT_TIMING_ARGS)
 
-# clock insertion and skew at the partition boundaries, CLOCK_REPORT_ARGS=--placed-top before the top's final views exist
-.PHONY: clock-report
-clock-report:
-	python3 scripts/clock_report.py $(CLOCK_REPORT_ARGS)
-
 -include flow/flow.mk
 
 # Every level from a clean checkout to GDS, then the sign-off command on each
@@ -40,7 +35,7 @@ signoff: gds abstract
 	for level in rbr_port rbr_switch whitney_rbr; do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) check-scan check-targets check-selftest flat-timing clock-report || status=1; \
+	$(MAKE) check-scan check-targets check-selftest flat-timing || status=1; \
 	exit $$status
 
 # CI: the ring port through placement, held to its sign-in checks

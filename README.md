@@ -104,7 +104,7 @@ measure.
 | `make gds` | Every level through the clock tree, routing, extraction and GDS, the top on the routed partitions' views |
 | `make signoff` | `make gds`, then the sign-off command on every level and the own checks below |
 | `make check-reset`, `check-scan`, `check-targets`, `check-selftest` | Four-state reset simulation, scan shift through the top's chains, SLVT share and plain channels, and the checks on broken inputs |
-| `make flat-timing`, `make clock-report` | Flat timing of the three levels' netlists against the partition budgets, and the clock insertion at the partition boundaries |
+| `make flat-timing` | Flat timing of the three levels' netlists against the partition budgets |
 | `make model` | The Murphi protocol models |
 | `make cases` | The bench vectors from the reference model |
 
