@@ -138,6 +138,9 @@ Not done
 --------
 
 The port's detailed route (run 11) was still running when this record was
-written, at 381 violations after 16 rounds of about 4 minutes. No sign-off
+written, at 320 violations after 20 rounds of about 4 minutes (381 after 16,
+1,764 in round 17, when the router changed its rip-up). The assertion change
+after the freeze alters the port's synthesized netlist, so the next ``make``
+takes the port from synthesis again. No sign-off
 run, flat timing, scan shift on routed netlists or clock report exists for
 the port or the top.

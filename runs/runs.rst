@@ -139,7 +139,7 @@ placed instance, taps included. A record of each run is beside this table.
      - −204.8
      - −26.7
      - 0
-     - 381 after round 16, running
+     - 320 after round 20, running
      - 
      - 
      - first route
