@@ -34,7 +34,7 @@ frozen at commit `8cb12af` (doc/plan.rst, RTL freeze), and one change
 since, with its reason: the queue's credit assertion waits for a first reset. The figures below come
 from the flow of commit `fba63bd` and the runs named in them
 (`runs/runs.rst`); the bench figures from the switch's sign-off run of that
-commit.
+commit. `.ci/run` passed on commit `912458d` in 12 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
