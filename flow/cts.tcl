@@ -110,6 +110,128 @@ foreach {write_pin read_pin} $sram_clock_pins {
   incr sram_index
 }
 
+# Balance the register tree against the rest of the clock. The tree builder
+# delays the register tree by a chain of delay buffers at its root, to match
+# the clock gates' branches in a partition and the partitions' insertion delay
+# (from their timing views) at the top. It underestimates the register tree's
+# own wires, and overshoots: the port's ungated registers were clocked 60 ps
+# after its gated ones, which cost the ring outputs 21 ps of setup and the
+# write inputs about 2,000 hold buffers, and the provisional top clocked its
+# configuration registers about 100 ps after the ports' registers. Take delay
+# buffers off the root chain, one at a time, while the register tree's mean
+# arrival at the slow corner is at least half a delay buffer (about 20 ps)
+# later than the target: the partitions' registers at the top (clock pin
+# arrival plus the view's insertion delay), the registers behind clock gates
+# in a partition.
+proc partition_insertion {master} {
+  global partition_dir
+  set file [open $partition_dir/$master/${master}_slow.lib]
+  set view [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $view -> value]} {
+    error "${master}_slow.lib has no max_clock_tree_path"
+  }
+  return [expr {$value * 1e-12}]
+}
+
+proc register_root_chain {root} {
+  set chain {}
+  set inst [driver_inst [[$root findITerm A] getNet]]
+  while {$inst ne "" && [string match delaybuf_* [$inst getName]]} {
+    lappend chain $inst
+    set inst [driver_inst [[$inst findITerm A] getNet]]
+  }
+  return $chain
+}
+
+# Names of the instances that the register tree under root clocks
+proc register_tree_sinks {root} {
+  set sinks [dict create]
+  set nets [list [[$root findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        dict set sinks [$inst getName] 1
+      }
+    }
+  }
+  return $sinks
+}
+
+proc take_off_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Mean slow-corner arrival of the register tree's sinks and of the target
+proc clock_balance {tree_sinks} {
+  set tree {}
+  set rest {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {[dict exists $tree_sinks [get_full_name [$pin instance]]]} {
+      lappend tree [dict get $corners slow]
+    } else {
+      lappend rest [dict get $corners slow]
+    }
+  }
+  set partitions {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeregfile* [$master getName]]} continue
+    set pin [get_pins [$inst getName]/clk]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    lappend partitions [expr {$arrival + [partition_insertion [$master getName]]}]
+  }
+  set target [expr {[llength $partitions] > 0 ? $partitions : $rest}]
+  if {[llength $tree] == 0 || [llength $target] == 0} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$tree] / [llength $tree]}] \
+    [expr {[tcl::mathop::+ {*}$target] / [llength $target]}]]
+}
+
+proc balance_register_tree {} {
+  set root [[ord::get_db_block] findInst clkbuf_regs_0_clk]
+  if {$root eq "NULL"} {
+    log_step "no register tree root to balance"
+    return
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set chain [register_root_chain $root]
+  set tree_sinks [register_tree_sinks $root]
+  while {1} {
+    set balance [clock_balance $tree_sinks]
+    if {[llength $balance] == 0} {
+      log_step "nothing to balance the register tree against"
+      break
+    }
+    lassign $balance tree target
+    log_step [format "register tree at %.1f ps, target %.1f ps, %d delay buffers on its root" \
+      [expr {$tree * 1e12}] [expr {$target * 1e12}] [llength $chain]]
+    if {[llength $chain] == 0 || $tree - $target < 10e-12} break
+    take_off_buffer [lindex $chain 0]
+    set chain [lrange $chain 1 end]
+    estimate_parasitics -placement
+  }
+}
+balance_register_tree
+
 # Legalize the tree
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -6,11 +6,11 @@ source $flow_dir/lib/platform.tcl
 source $flow_dir/lib/stage.tcl
 set_thread_count $::env(OPENROAD_THREADS)
 
-# Read the routed design
+# Read the routed design after its timing ECO
 read_platform_lefs
 source $flow_dir/$design/setup.tcl
 read_corner_libraries {slow fast}
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -165,7 +165,16 @@ $(BUILD_ROOT)/$(1)/5_route.odb: $(BUILD_ROOT)/$(1)/route.sum
 	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/route.log flow/route.tcl
 
-$(BUILD_ROOT)/$(1)/finish.sum: FORCE $(BUILD_ROOT)/$(1)/5_route.odb $(call sdc_file,$(1)) \
+$(BUILD_ROOT)/$(1)/eco.sum: FORCE $(BUILD_ROOT)/$(1)/5_route.odb $(call sdc_file,$(1)) \
+  $(wildcard flow/lib/*.tcl) flow/eco.tcl flow/fill.tcl flow/$(1)/setup.tcl
+	$$(call update_checksum,$(ROUTE_THREADS))
+
+$(BUILD_ROOT)/$(1)/5_3_eco.odb: $(BUILD_ROOT)/$(1)/eco.sum
+	@echo "Repairing timing on the routed $(1)"
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/eco.log flow/eco.tcl
+
+$(BUILD_ROOT)/$(1)/finish.sum: FORCE $(BUILD_ROOT)/$(1)/5_3_eco.odb $(call sdc_file,$(1)) \
   $(wildcard flow/lib/*.tcl) flow/finish.tcl flow/$(1)/setup.tcl
 	$$(call update_checksum,$(OPENROAD_THREADS))
 
@@ -185,7 +194,7 @@ $(BUILD_ROOT)/$(1)/final.png: $(BUILD_ROOT)/$(1)/final.odb flow/image.tcl
 	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/final_image.log flow/image.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) congestion-$(1) cts-$(1) grt-$(1) route-$(1) finish-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) congestion-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1)
 synth-$(1): $(BUILD_ROOT)/$(1)/synth.v
 floorplan-$(1): $(BUILD_ROOT)/$(1)/2_floorplan.odb
 place-$(1): $(BUILD_ROOT)/$(1)/3_place.odb
@@ -194,6 +203,7 @@ congestion-$(1): $(BUILD_ROOT)/$(1)/reports/congestion.rpt
 cts-$(1): $(BUILD_ROOT)/$(1)/4_cts.odb
 grt-$(1): $(BUILD_ROOT)/$(1)/5_1_global_route.odb
 route-$(1): $(BUILD_ROOT)/$(1)/5_route.odb
+eco-$(1): $(BUILD_ROOT)/$(1)/5_3_eco.odb
 finish-$(1): $(BUILD_ROOT)/$(1)/final.odb
 gds-$(1): $(BUILD_ROOT)/$(1)/final.gds $(BUILD_ROOT)/$(1)/final.png
 endef

@@ -23,8 +23,16 @@ set_flow_dont_use
 # repair, rip-up rounds took 50 s each, and clock leaves detoured by 80 ps.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
+
+# Give the router up to 50 rip-up rounds. At 5, the top's configuration and
+# event wires still crossed the north ports on layers that the ports block
+# (12,445 overflow after the tree). The 2D router needs more rounds to move
+# them into the margins and station channels: with 50, the top routed without
+# overflow in 29 s.
+set congestion_iterations 50
 log_step "global route"
-global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 5 -allow_congestion -verbose
+global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations $congestion_iterations \
+  -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_timing_summary 5_1_global_route
 
@@ -41,7 +49,7 @@ detailed_placement
 check_placement -verbose
 grt::clear_route_guides
 log_step "global route after repair"
-global_route -congestion_report_file $report_dir/route_congestion_repaired.rpt -congestion_iterations 5 \
+global_route -congestion_report_file $report_dir/route_congestion_repaired.rpt -congestion_iterations $congestion_iterations \
   -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_timing_summary 5_1_repaired

@@ -25,9 +25,10 @@ fill_rows
 check_placement -verbose
 global_connect
 
-# Route in detail
+# Route in detail, with a marker report every fourth round to show where
+# violations stay
 log_step "detailed route"
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 log_step "detailed route left $violations violations"
 

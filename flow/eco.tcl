@@ -1,0 +1,118 @@
+# Timing ECO on the routed design
+#
+# Repairs slew, setup and hold on the extracted wiring of 5_route.odb and
+# routes the design again from the updated global routes. Only cells that the
+# repair adds or resizes move. Every signal wire is taken off before detailed
+# routing: on the routed switch, a detailed route that kept the old wires
+# beside the new guides started from some 200,000 violations.
+
+set flow_dir [file dirname [file normalize [info script]]]
+set design $::env(DESIGN_NAME)
+source $flow_dir/lib/platform.tcl
+source $flow_dir/lib/stage.tcl
+source $flow_dir/fill.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set start_time [clock seconds]
+
+read_platform_lefs
+source $flow_dir/$design/setup.tcl
+read_corner_libraries {slow fast}
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Extract and annotate each corner from the SPEF. Extraction annotated in the
+# session reached only one of the two corners: the routed switch read +24 ps
+# of setup so, and -33 ps from the same wiring read back from SPEF.
+proc annotate_extraction {} {
+  global platform_dir build_dir design
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  file delete $design.totCap
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco.spef
+  }
+}
+annotate_extraction
+report_timing_summary 5_2_before_eco
+
+# Note each cell's master and place, to find the cells that the repair adds,
+# resizes or moves
+proc cell_signatures {} {
+  set signatures [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set signatures [$inst getName] "[[$inst getMaster] getName]@[join [$inst getLocation] ,]"
+  }
+  return $signatures
+}
+
+remove_fillers
+set before [cell_signatures]
+global_route -start_incremental
+
+# Repair slew and load first, then setup at the slow corner and hold at the
+# fast one. The margins cover the change from this extraction to that of the
+# routes laid again below, which moved slack by up to 7 ps on a block of
+# this size.
+log_step "repair design"
+repair_design -slew_margin 5 -cap_margin 5
+log_step "repair timing"
+repair_timing -setup -setup_margin 8 -max_utilization 90 -repair_tns 100
+repair_timing -hold -hold_margin 8 -max_utilization 90 -max_buffer_percent 40
+repair_timing -setup -setup_margin 0 -max_utilization 90
+cap_slvt_share $slvt_share
+
+# Legalize the new and resized cells with every other cell held in place
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [string match "[[$inst getMaster] getName]@*" [dict get $before $name]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set after [cell_signatures]
+set changed 0
+dict for {name signature} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+    incr changed
+  }
+}
+log_step "the repair added, resized or moved $changed cells"
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Take off every signal wire and route again along the updated guides
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+log_step "took the wires off $destroyed nets"
+fill_rows
+check_placement -verbose
+global_connect
+log_step "detailed route"
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+log_step "detailed route left [detailed_route_num_drvs] violations"
+
+# Report and save
+annotate_extraction
+report_timing_summary 5_3_eco
+report_stage_cells 5_3_eco
+log_step "ECO took [expr {[clock seconds] - $start_time}] s"
+save_stage 5_3_eco
