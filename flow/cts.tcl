@@ -157,7 +157,8 @@ proc register_tree_sinks {root} {
       if {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
-        dict set sinks [$inst getName] 1
+        # Key by the name that the timer gives, without the escapes
+        dict set sinks [string map {\\ {}} [$inst getName]] 1
       }
     }
   }
