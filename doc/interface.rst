@@ -503,8 +503,9 @@ registers decode address bits 11:2 in full. ``ahb_hrdata`` is defined only in
 the data phase of a read. A read returns the value that the register
 holds after the edge that ends its address phase, so a write or a counter
 clear that lands at that edge is included, and an event counted after it is
-not. A write takes effect at the end of its data phase. A
-read of an address that holds no register returns 0, and a write to it or to a
+not. A write takes effect at the end of its data phase, and the ports use a
+new ``IG_THRESHOLD``, ``OBS_THRESHOLD``, ``RTT_GLOBAL`` or ``RTT_LOCAL`` one
+cycle later. A read of an address that holds no register returns 0, and a write to it or to a
 read-only register is ignored, both with OKAY.
 
 Registers

@@ -244,6 +244,18 @@ the registers around it, which covers most of its 50 ps hold time on the write
 inputs and lets the read data out earlier. The port budgets count from the
 registers' mean clock arrival, so the SDC is read again once the tree exists.
 
+The tree builder delays the ungated register tree by a chain of delay buffers
+at its root, to match the clock gates' branches in a partition and the
+partitions' insertion delay (from their timing views) at the top. It
+underestimates the register tree's own wires and overshoots. On the port,
+with one of its two delay buffers taken off, the ungated registers came to
+226.9 ps against 225.9 ps for the gated ones (slow corner, placement
+parasitics). The clock stage therefore
+takes delay buffers off that chain, one at a time, while the register tree's
+mean arrival at the slow corner is half a buffer (10 ps) or more later than
+the gated registers' mean in a partition, or than the partitions' registers'
+mean (clock pin arrival plus the view's insertion delay) at the top.
+
 Scan
 ----
 
@@ -295,8 +307,17 @@ Routing
 
 Global routing holds back 15% of every layer. With the platform's 25%, the
 port overflowed by about 440 above its SRAM line once the tree and the hold
-buffers were in, and clock leaves detoured by up to 80 ps. Setup and hold are
-repaired on the global routes, and the design is then routed globally again.
+buffers were in, and clock leaves detoured by up to 80 ps. The router gets up
+to 50 rip-up rounds. With 5, the top's configuration and event wires crossed
+the north ports on layers that the ports block, and the top overflowed by
+12,445. Setup and hold are repaired on the global routes, and the design is
+then routed globally again.
+
+After detailed routing, an ECO stage extracts the wiring, repairs slew, setup
+and hold at the slow and fast corners with every other cell held in place,
+takes every signal wire off and routes the design again along the updated
+guides. A detailed route that kept the old wires beside guides for every net
+started from some 200,000 violations.
 The rows are filled with decap and filler cells before detailed routing, so
 the router keeps its wires clear of their metal. The SRAMs sit on the M4 track
 grid, because their pins lie 12 nm above a multiple of 48 nm; off that grid
@@ -368,6 +389,15 @@ sign-off run of commit ``fba63bd``: its gate-level runs stopped on the port
 queue's credit assertion, which fired before the first reset because the runs
 start from random state. The assertion now waits for a first reset, and the
 switch's ``gatesim`` check then passed.
+
+The second followed global routing of the top on provisional port views. The
+configuration registers sit in the north band, 200 to 300 um of wire from the
+ports' control pins, and once the router had moved those wires off the north
+ports and into the margins and station channels the paths into the ports
+missed by 348 ps. The top now registers the thresholds and round-trip times
+once more for each column of ports (80 flops), so a written value reaches the
+ports one cycle after it takes effect in the register block
+(Whitney-RBR interface specification, Register interface).
 
 At the freeze the floorplan gives this die outline, which becomes a target of
 the design.

@@ -114,6 +114,33 @@ module whitney_rbr
   logic [7:0] rtt_global;
   logic [7:0] rtt_local;
 
+  // retime the configuration for each column of ports
+  // The register block sits in the north band, 200 to 300 um of wire from
+  // the ports' control pins, which one cycle could not cover. Each column
+  // of ports therefore sees a written value one cycle later.
+  logic [15:0] west_ig_threshold;
+  logic [7:0] west_obs_threshold;
+  logic [7:0] west_rtt_global;
+  logic [7:0] west_rtt_local;
+  logic [15:0] east_ig_threshold;
+  logic [7:0] east_obs_threshold;
+  logic [7:0] east_rtt_global;
+  logic [7:0] east_rtt_local;
+
+  always_ff @(posedge clk) begin
+    west_ig_threshold <= ig_threshold;
+    west_obs_threshold <= obs_threshold;
+    west_rtt_global <= rtt_global;
+    west_rtt_local <= rtt_local;
+  end
+
+  always_ff @(posedge clk) begin
+    east_ig_threshold <= ig_threshold;
+    east_obs_threshold <= obs_threshold;
+    east_rtt_global <= rtt_global;
+    east_rtt_local <= rtt_local;
+  end
+
   // connect the ring ports
   rbr_port u_port_gcw (
     .clk               (clk),
@@ -145,9 +172,9 @@ module whitney_rbr
     .deq_class         (deq_class[2*PORT_GCW +: 2]),
     .ig_inhibit        (ig_inhibit_q[PORT_GCW]),
     .ig_req            (port_ig_req[PORT_GCW]),
-    .cfg_obs_threshold (obs_threshold),
-    .cfg_rtt           (rtt_global),
-    .cfg_ig_threshold  (ig_threshold),
+    .cfg_obs_threshold (west_obs_threshold),
+    .cfg_rtt           (west_rtt_global),
+    .cfg_ig_threshold  (west_ig_threshold),
     .event_pulse       (event_pulse[N_EVENTS*PORT_GCW +: N_EVENTS]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[2*PORT_GCW +: 2]),
@@ -184,9 +211,9 @@ module whitney_rbr
     .deq_class         (deq_class[2*PORT_GCCW +: 2]),
     .ig_inhibit        (ig_inhibit_q[PORT_GCCW]),
     .ig_req            (port_ig_req[PORT_GCCW]),
-    .cfg_obs_threshold (obs_threshold),
-    .cfg_rtt           (rtt_global),
-    .cfg_ig_threshold  (ig_threshold),
+    .cfg_obs_threshold (east_obs_threshold),
+    .cfg_rtt           (east_rtt_global),
+    .cfg_ig_threshold  (east_ig_threshold),
     .event_pulse       (event_pulse[N_EVENTS*PORT_GCCW +: N_EVENTS]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[2*PORT_GCCW +: 2]),
@@ -223,9 +250,9 @@ module whitney_rbr
     .deq_class         (deq_class[2*PORT_LCW +: 2]),
     .ig_inhibit        (ig_inhibit_q[PORT_LCW]),
     .ig_req            (port_ig_req[PORT_LCW]),
-    .cfg_obs_threshold (obs_threshold),
-    .cfg_rtt           (rtt_local),
-    .cfg_ig_threshold  (ig_threshold),
+    .cfg_obs_threshold (west_obs_threshold),
+    .cfg_rtt           (west_rtt_local),
+    .cfg_ig_threshold  (west_ig_threshold),
     .event_pulse       (event_pulse[N_EVENTS*PORT_LCW +: N_EVENTS]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[2*PORT_LCW +: 2]),
@@ -262,9 +289,9 @@ module whitney_rbr
     .deq_class         (deq_class[2*PORT_LCCW +: 2]),
     .ig_inhibit        (ig_inhibit_q[PORT_LCCW]),
     .ig_req            (port_ig_req[PORT_LCCW]),
-    .cfg_obs_threshold (obs_threshold),
-    .cfg_rtt           (rtt_local),
-    .cfg_ig_threshold  (ig_threshold),
+    .cfg_obs_threshold (east_obs_threshold),
+    .cfg_rtt           (east_rtt_local),
+    .cfg_ig_threshold  (east_ig_threshold),
     .event_pulse       (event_pulse[N_EVENTS*PORT_LCCW +: N_EVENTS]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[2*PORT_LCCW +: 2]),
