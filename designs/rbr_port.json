@@ -38,6 +38,7 @@
    "rtl/rbr_eject_station.sv",
    "rtl/rbr_regs.sv",
    "rtl/rbr_event_counters.sv",
+   "rtl/rbr_config_copy.sv",
    "rtl/whitney_rbr.sv",
    "tb/rbr_tb_pkg.sv",
    "tb/whitney_rbr_tb.sv"

@@ -51,6 +51,39 @@ proc cell_signatures {} {
   return $signatures
 }
 
+# Mend the hold misses that repair_timing leaves where setup allows. On the
+# routed port it left scan_in[0] to an SI pin at -16.5 ps with 37 ps of
+# setup slack, and its buffers went elsewhere.
+proc mend_hold {rounds} {
+  set index 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 0]
+    if {[llength $paths] == 0} {
+      break
+    }
+
+    # Read the paths before the first query of a pin, which invalidates them
+    set misses {}
+    foreach path $paths {
+      lappend misses [get_property $path endpoint] [get_property $path slack]
+    }
+    set mended 0
+    foreach {pin hold} $misses {
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup + $hold < 15.0} continue
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_mend_$index \
+        -net_name hold_mend_net_$index
+      incr index
+      incr mended
+    }
+    log_step "hold mend round $round: [expr {[llength $misses] / 2}] endpoints, $mended delay buffers"
+    if {$mended == 0} {
+      break
+    }
+  }
+}
+
 remove_fillers
 set before [cell_signatures]
 global_route -start_incremental
@@ -65,6 +98,7 @@ log_step "repair timing"
 repair_timing -setup -setup_margin 8 -max_utilization 90 -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_utilization 90 -max_buffer_percent 40
 repair_timing -setup -setup_margin 0 -max_utilization 90
+mend_hold 3
 cap_slvt_share $slvt_share
 
 # Legalize the new and resized cells with every other cell held in place
@@ -110,9 +144,11 @@ log_step "detailed route"
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 log_step "detailed route left [detailed_route_num_drvs] violations"
 
-# Report and save
+# Save, then extract and report. Extraction reorders the wires in the
+# database, and a database saved after it broke the technology rules in
+# about 11,000 places that the router had left clean.
+save_stage 5_3_eco
 annotate_extraction
 report_timing_summary 5_3_eco
 report_stage_cells 5_3_eco
 log_step "ECO took [expr {[clock seconds] - $start_time}] s"
-save_stage 5_3_eco

@@ -74,7 +74,7 @@ RTL_rbr_port ?= $(shell $(PYTHON) flow/rtl_files.py rbr_port $(RTL_FALLBACK_rbr_
 RTL_rbr_switch ?= $(shell $(PYTHON) flow/rtl_files.py rbr_switch $(RTL_FALLBACK_rbr_switch))
 RTL_whitney_rbr ?= $(shell $(PYTHON) flow/rtl_files.py whitney_rbr $(RTL_FALLBACK_whitney_rbr))
 BLACKBOXES_whitney_rbr := rbr_port rbr_switch
-KEEP_MODULES_whitney_rbr := rbr_regs rbr_eject_station
+KEEP_MODULES_whitney_rbr := rbr_regs rbr_eject_station rbr_config_copy
 
 # Constraints: the committed functional SDC, or a minimal one until it exists
 sdc_file = $(if $(wildcard constraints/$(1)_func.sdc),constraints/$(1)_func.sdc,$(BUILD_ROOT)/$(1)/minimal.sdc)

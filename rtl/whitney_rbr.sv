@@ -117,7 +117,8 @@ module whitney_rbr
   // retime the configuration for each column of ports
   // The register block sits in the north band, 200 to 300 um of wire from
   // the ports' control pins, which one cycle could not cover. Each column
-  // of ports therefore sees a written value one cycle later.
+  // of ports therefore sees a written value one cycle later. The copies are
+  // separate instances so that synthesis keeps both.
   logic [15:0] west_ig_threshold;
   logic [7:0] west_obs_threshold;
   logic [7:0] west_rtt_global;
@@ -127,19 +128,29 @@ module whitney_rbr
   logic [7:0] east_rtt_global;
   logic [7:0] east_rtt_local;
 
-  always_ff @(posedge clk) begin
-    west_ig_threshold <= ig_threshold;
-    west_obs_threshold <= obs_threshold;
-    west_rtt_global <= rtt_global;
-    west_rtt_local <= rtt_local;
-  end
+  rbr_config_copy u_config_west (
+    .clk             (clk),
+    .ig_threshold    (ig_threshold),
+    .obs_threshold   (obs_threshold),
+    .rtt_global      (rtt_global),
+    .rtt_local       (rtt_local),
+    .ig_threshold_q  (west_ig_threshold),
+    .obs_threshold_q (west_obs_threshold),
+    .rtt_global_q    (west_rtt_global),
+    .rtt_local_q     (west_rtt_local)
+  );
 
-  always_ff @(posedge clk) begin
-    east_ig_threshold <= ig_threshold;
-    east_obs_threshold <= obs_threshold;
-    east_rtt_global <= rtt_global;
-    east_rtt_local <= rtt_local;
-  end
+  rbr_config_copy u_config_east (
+    .clk             (clk),
+    .ig_threshold    (ig_threshold),
+    .obs_threshold   (obs_threshold),
+    .rtt_global      (rtt_global),
+    .rtt_local       (rtt_local),
+    .ig_threshold_q  (east_ig_threshold),
+    .obs_threshold_q (east_obs_threshold),
+    .rtt_global_q    (east_rtt_global),
+    .rtt_local_q     (east_rtt_local)
+  );
 
   // connect the ring ports
   rbr_port u_port_gcw (

@@ -130,6 +130,93 @@ foreach inst [$block getInsts] {
 }
 log_step "north band holds [llength [$group getInsts]] cells"
 
+# Place each column's configuration copy in the middle channel, between the
+# control pins of its two ports, and fix it there. Left to the placer, the
+# east copy sat in the north band next to the register block, 250 um from the
+# east ports, and its paths into them missed by 359 ps at global route. A
+# placement region in the 4 um channel made the global placer diverge
+# (GPL-0304).
+proc row_instances {row} {
+  set box [$row getBBox]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set other [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "NONE" && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]
+        && [$other xMax] > [$box xMin] && [$other xMin] < [$box xMax]} {
+      lappend found [list [$other xMin] [$other xMax]]
+    }
+  }
+  return $found
+}
+
+proc place_in_channel {insts middle_x bottom top} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $bottom && [$box yMax] <= $top && [$box xMin] < $middle_x && [$box xMax] > $middle_x} {
+      lappend rows $row
+    }
+  }
+  if {[llength $rows] == 0} {
+    error "no row in the middle channel at x [expr {$middle_x / 1000.0}] um"
+  }
+  set site [[lindex $rows 0] getSite]
+  set pitch [$site getWidth]
+  set taken_in [dict create]
+  foreach row $rows {
+    dict set taken_in $row [row_instances $row]
+  }
+  set queue $insts
+  set spread 0
+  while {[llength $queue] > 0 && $spread < 400} {
+    foreach row $rows {
+      if {[llength $queue] == 0} break
+      set box [$row getBBox]
+      set taken [dict get $taken_in $row]
+      foreach side {1 -1} {
+        if {[llength $queue] == 0} break
+        set inst [lindex $queue 0]
+        set width [[$inst getMaster] getWidth]
+        set x [expr {$middle_x + $side * $spread * 4 * $pitch}]
+        set x [expr {[$box xMin] + (($x - [$box xMin]) / $pitch) * $pitch}]
+        set clear 1
+        foreach span $taken {
+          lassign $span low high
+          if {$x < $high + $pitch && $x + $width + $pitch > $low} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear || $x < [$box xMin] || $x + $width > [$box xMax]} continue
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        lappend taken [list $x [expr {$x + $width}]]
+        dict set taken_in $row $taken
+        set queue [lrange $queue 1 end]
+      }
+    }
+    incr spread
+  }
+  if {[llength $queue] > 0} {
+    error "[llength $queue] configuration flops found no place in the middle channel"
+  }
+}
+
+set channel_bottom [expr {round(($south_row_y + $port_height) * $dbu)}]
+set channel_top [expr {round($north_row_y * $dbu)}]
+foreach column {west east} port_x [list $west_port_x $east_port_x] {
+  set copies {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_config_${column}.*" [$inst getName]]} {
+      lappend copies $inst
+    }
+  }
+  place_in_channel $copies [expr {round(($port_x + $port_width / 2) * $dbu)}] $channel_bottom $channel_top
+  log_step "placed the $column configuration copy ([llength $copies] cells) in the middle channel"
+}
+
 # Keep logic out of the band over the switch, which carries the return paths
 set east_channel_x [expr {$switch_x + $switch_width}]
 set blockage [odb::dbBlockage_create $block \
