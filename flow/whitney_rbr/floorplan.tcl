@@ -204,17 +204,28 @@ proc place_in_channel {insts middle_x bottom top} {
   }
 }
 
+# Place the coordinator's inhibit registers there too, beside the ports that
+# they drive (port 0 gcw and 2 lcw west, 1 gccw and 3 lccw east). In the
+# north band they missed the ports' 300 ps input budget by 186 ps at global
+# route.
 set channel_bottom [expr {round(($south_row_y + $port_height) * $dbu)}]
 set channel_top [expr {round($north_row_y * $dbu)}]
-foreach column {west east} port_x [list $west_port_x $east_port_x] {
+foreach column {west east} port_x [list $west_port_x $east_port_x] ports {{0 2} {1 3}} {
   set copies {}
   foreach inst [$block getInsts] {
     if {[string match "u_config_${column}.*" [$inst getName]]} {
       lappend copies $inst
     }
   }
+  foreach port $ports {
+    set inst [$block findInst "ig_inhibit_q\\\[$port\\\]\$_DFF_P_"]
+    if {$inst eq "NULL"} {
+      error "no inhibit register for port $port"
+    }
+    lappend copies $inst
+  }
   place_in_channel $copies [expr {round(($port_x + $port_width / 2) * $dbu)}] $channel_bottom $channel_top
-  log_step "placed the $column configuration copy ([llength $copies] cells) in the middle channel"
+  log_step "placed the $column configuration copy and inhibit registers ([llength $copies] cells) in the middle channel"
 }
 
 # Keep logic out of the band over the switch, which carries the return paths
