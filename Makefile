@@ -24,6 +24,11 @@ bench:
 flat-timing:
 	python3 scripts/flat_timing.py $(FLAT_TIMING_ARGS)
 
+# clock insertion and skew at the partition boundaries, CLOCK_REPORT_ARGS=--placed-top before the top's final views exist
+.PHONY: clock-report
+clock-report:
+	python3 scripts/clock_report.py $(CLOCK_REPORT_ARGS)
+
 -include flow/flow.mk
 
 # Every level from a clean checkout to GDS, then the sign-off command on each

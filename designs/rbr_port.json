@@ -49,7 +49,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=single_class",
+   "+test=full_swap",
+   "+test=reset",
+   "+test=observer",
+   "+test=errors",
+   "+test=ahb",
+   "+test=por",
+   "+test=guarantee",
+   "+test=protocol",
+   "+test=stress"
   ],
   "instance": "dut.u_port_gcw"
  },

@@ -154,3 +154,69 @@ placed instance, taps included. A record of each run is beside this table.
      - 14,946 after the tree
      - 17% utilization
      - first route
+   * - 13
+     - ``rbr_port``
+     - routed, ECO, GDS, sign-off run
+     - −22.4 (sign-off)
+     - 
+     - −4.7 (sign-off)
+     - 0
+     - 0
+     - 14,694
+     - 1,871 cells, 51.2% utilization
+     - second route
+   * - 14
+     - ``rbr_switch``
+     - routed, ECO, GDS, sign-off run
+     - −8.3 (sign-off)
+     - 
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 15,064
+     - 1,542 cells, 33.6% utilization
+     - second route
+   * - 15
+     - ``whitney_rbr``
+     - global route on provisional views, 50 rounds
+     - −348.4 at global route
+     - −88,340.6
+     - −65.4
+     - 0
+     - not run
+     - 
+     - 
+     - second route
+   * - 16
+     - ``whitney_rbr``
+     - retimed configuration, global route on provisional views
+     - −358.8 at global route
+     - −162,025.9
+     - −41.4
+     - 
+     - not run
+     - 
+     - 
+     - second route
+   * - 17
+     - ``whitney_rbr``
+     - copies fixed in the middle channel, global route on provisional views
+     - −186.3 at global route
+     - −29,927.0
+     - −79.3
+     - 
+     - not run
+     - 
+     - 
+     - second route
+   * - 18
+     - ``whitney_rbr``
+     - global route on the routed partitions' views, repair running
+     - −130.7 at global route before repair
+     - −51,828.7
+     - −34.4
+     - 
+     - not run
+     - 
+     - 
+     - second route

@@ -153,14 +153,14 @@ def liberty_files(folder, sram, corner):
     return files + [require(sram, "SRAM Liberty")]
 
 
-def write_placed_netlists(arguments, folder):
+def write_placed_netlists(arguments, folder, levels=("rbr_port", "rbr_switch", TOP)):
     """Netlists of the placed databases, for use before the final netlists exist."""
     os.makedirs(folder, exist_ok=True)
     openroad = shutil.which(arguments.openroad)
     if openroad is None:
         raise Unusable(f"no {arguments.openroad} on the PATH")
     netlists = {}
-    for level in ("rbr_port", "rbr_switch", TOP):
+    for level in levels:
         database = require(f"build/{level}/3_place.odb", "placed database")
         netlist = os.path.join(folder, f"{level}.v")
         script = os.path.join(folder, f"write_{level}.tcl")
@@ -182,6 +182,35 @@ def write_placed_netlists(arguments, folder):
 
 # Sessions
 
+def session_environment(inputs, corner, mode):
+    """The variables that tell a session which views, parasitics and constraints to load."""
+    environment = dict(os.environ)
+    environment.update({
+        "FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_CLOCKS": inputs["clocks"],
+        "FLAT_PARTITIONS": " ".join(sum(INSTANCES.values(), [])),
+        "FLAT_LIBERTY": " ".join(map(tcl_word, inputs["liberty"][corner])),
+        "FLAT_NETLISTS": " ".join(map(tcl_word, inputs["netlists"])),
+        "FLAT_SPEF": " ".join(f"{{{path}}} {tcl_word(file)}" for path, file in inputs["spef"][corner]),
+        "FLAT_SDC": tcl_word(inputs["sdc"][mode]),
+    })
+    return environment
+
+
+def run_sta(inputs, script, environment, log_path, label):
+    """Run one single-threaded sta session; return its exit code, run time and peak memory."""
+    command = [inputs["sta"], "-no_init", "-no_splash", "-threads", "1", "-exit", script]
+    say(f"== {label}: sta session started, log {log_path}")
+    started = time.time()
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment)
+        _, status, usage = os.wait4(process.pid, 0)
+        returncode = os.waitstatus_to_exitcode(status)
+    seconds = time.time() - started
+    memory_mb = usage.ru_maxrss / 1024.0
+    say(f"== {label}: finished in {seconds:.0f} s, peak {memory_mb:.0f} MB, exit code {returncode}")
+    return returncode, seconds, memory_mb
+
+
 def run_session(arguments, corner, mode, inputs):
     """Run one sta session and return its records, run time and peak memory."""
     stem = os.path.join(arguments.out, f"{corner}_{mode}")
@@ -189,32 +218,15 @@ def run_session(arguments, corner, mode, inputs):
     for path in (data_path, f"{stem}_paths.rpt"):
         if os.path.exists(path):
             os.remove(path)
-    environment = dict(os.environ)
-    environment.update({
-        "FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_CLOCKS": inputs["clocks"],
-        "FLAT_PARTITIONS": " ".join(sum(INSTANCES.values(), [])),
-        "FLAT_PATH_COUNT": str(arguments.paths),
-        "FLAT_LIBERTY": " ".join(map(tcl_word, inputs["liberty"][corner])),
-        "FLAT_NETLISTS": " ".join(map(tcl_word, inputs["netlists"])),
-        "FLAT_SPEF": " ".join(f"{{{path}}} {tcl_word(file)}" for path, file in inputs["spef"][corner]),
-        "FLAT_SDC": tcl_word(inputs["sdc"][mode]),
-        "FLAT_DATA": data_path, "FLAT_PATH_REPORT": f"{stem}_paths.rpt",
-    })
-    command = [inputs["sta"], "-no_init", "-no_splash", "-threads", "1", "-exit", SESSION_SCRIPT]
-    say(f"== {corner} {mode}: sta session started, log {log_path}")
-    started = time.time()
-    with open(log_path, "w") as log:
-        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment)
-        _, status, usage = os.wait4(process.pid, 0)
-        process.returncode = os.waitstatus_to_exitcode(status)
-    seconds = time.time() - started
-    memory_mb = usage.ru_maxrss / 1024.0
-    say(f"== {corner} {mode}: finished in {seconds:.0f} s, peak {memory_mb:.0f} MB, exit code {process.returncode}")
+    environment = session_environment(inputs, corner, mode)
+    environment.update({"FLAT_PATH_COUNT": str(arguments.paths), "FLAT_DATA": data_path,
+                        "FLAT_PATH_REPORT": f"{stem}_paths.rpt"})
+    returncode, seconds, memory_mb = run_sta(inputs, SESSION_SCRIPT, environment, log_path, f"{corner} {mode}")
     session = {"corner": corner, "mode": mode, "check": CORNER_CHECKS[corner], "seconds": seconds,
                "memory_mb": memory_mb, "log": log_path, "paths_report": f"{stem}_paths.rpt", "error": None}
     try:
-        if process.returncode != 0:
-            raise Unusable(f"sta exited with code {process.returncode}: {last_error(log_path)}")
+        if returncode != 0:
+            raise Unusable(f"sta exited with code {returncode}: {last_error(log_path)}")
         session.update(parse_records(data_path))
     except Unusable as error:
         session["error"] = str(error)
@@ -377,6 +389,36 @@ def crossing(start, end):
     return "-" if first == last else f"{first} > {last}"
 
 
+def describe_inputs(arguments, inputs):
+    """Lines that name the views, parasitics, clocks and constraints of the sessions."""
+    files = {}
+    for corner in arguments.corners:
+        for _, file in inputs["spef"][corner]:
+            if corner not in files.setdefault(file, []):
+                files[file].append(corner)
+    named = ", ".join(file if len(found) == len(arguments.corners) else f"{file} ({', '.join(found)})"
+                      for file, found in files.items())
+    if not inputs["spef_used"]:
+        spef_text = "none (--no-spef), so every wire is taken as ideal"
+    elif inputs["top_spef"]:
+        spef_text = f"top read first, then each partition instance with -path: {named}"
+    else:
+        spef_text = f"each partition instance with -path, none for the placed top: {named}"
+    clock_text = {
+        "propagated": "propagated",
+        "ideal": "ideal (--ideal-clocks), because these netlists have no clock tree",
+        "partitions": "propagated from each partition's clock pin and ideal in the top (--placed-top), because the "
+                      "placed top has no tree yet",
+    }[inputs["clocks"]]
+    return [f"Netlists     {', '.join(inputs['netlists'])}",
+            f"Parasitics   {spef_text}",
+            f"Clocks       {clock_text}",
+            f"Constraints  {', '.join(inputs['sdc'][mode] for mode in arguments.modes)}",
+            f"Liberty      {arguments.liberty_dir} ("
+            + ", ".join(f"{corner} {CORNER_TAGS[corner]}" for corner in arguments.corners)
+            + f") and {arguments.sram_liberty}"]
+
+
 def write_report(arguments, inputs, sessions, budgets, uncertainty, budget_text=None):
     """Write the report and return the failures that it lists."""
     lines = [f"Flat timing of {TOP}", "",
@@ -385,19 +427,8 @@ def write_report(arguments, inputs, sessions, budgets, uncertainty, budget_text=
     notes = []
 
     # Describe the inputs
-    spef_text = "none (--no-spef), so every wire is taken as ideal" if not inputs["spef_used"] else \
-        "top read first, then each partition instance with -path: " + ", ".join(
-            sorted({file for corner in inputs["spef"] for _, file in inputs["spef"][corner]}))
-    clock_text = "propagated" if inputs["clocks"] == "propagated" else \
-        "ideal (--ideal-clocks), because these netlists have no clock tree"
-    lines += [f"Netlists     {', '.join(inputs['netlists'])}",
-              f"Parasitics   {spef_text}",
-              f"Clocks       {clock_text}",
-              f"Constraints  {', '.join(inputs['sdc'][mode] for mode in arguments.modes)}",
-              f"Budgets      {budget_text or ', '.join(inputs['budget_files'])}",
-              f"Liberty      {arguments.liberty_dir} ("
-              + ", ".join(f"{corner} {CORNER_TAGS[corner]}" for corner in arguments.corners)
-              + f") and {arguments.sram_liberty}", ""]
+    lines += describe_inputs(arguments, inputs) + [
+        f"Budgets      {budget_text or ', '.join(inputs['budget_files'])}", ""]
 
     # Summarize each corner and mode
     lines += ["Summary", ""]
@@ -422,7 +453,7 @@ def write_report(arguments, inputs, sessions, budgets, uncertainty, budget_text=
 
     # Show the clock arrival and parasitics of each session
     good = [session for session in sessions if not session["error"]]
-    if inputs["clocks"] == "propagated":
+    if inputs["clocks"] != "ideal":
         lines += ["Mean clock arrival at the registers (ps)", ""]
         rows = [[f"{session['corner']} {session['mode']}"] + [
             number(session["means"].get(key, (None, 0))[0]) for key in ["all", "top"] + sum(INSTANCES.values(), [])]
@@ -522,55 +553,85 @@ def write_report(arguments, inputs, sessions, budgets, uncertainty, budget_text=
 
 # Driver
 
-def parse_arguments(argv):
-    parser = argparse.ArgumentParser(description="Flat timing of Whitney-RBR across the partition boundaries")
+SPEF_LEVELS = {"port": "rbr_port", "switch": "rbr_switch", "top": TOP}
+
+
+def add_input_arguments(parser):
+    """Options for the views of the flat design, shared with scripts/clock_report.py."""
     parser.add_argument("--port-netlist", default="build/rbr_port/final.v")
     parser.add_argument("--switch-netlist", default="build/rbr_switch/final.v")
     parser.add_argument("--top-netlist", default=f"build/{TOP}/final.v")
-    parser.add_argument("--port-spef", default="build/rbr_port/final_{corner}.spef")
-    parser.add_argument("--switch-spef", default="build/rbr_switch/final_{corner}.spef")
-    parser.add_argument("--top-spef", default=f"build/{TOP}/final_{{corner}}.spef")
+    for key, level in SPEF_LEVELS.items():
+        parser.add_argument(f"--{key}-spef", default=f"build/{level}/final.spef",
+                            help="read at both corners; {corner} in the name is slow or fast, {tag} SS or FF")
+        for corner in CORNER_TAGS:
+            parser.add_argument(f"--{key}-spef-{corner}", default=None,
+                                help=f"for the {corner} corner, in place of --{key}-spef")
     parser.add_argument("--no-spef", action="store_true", help="time without parasitics")
     parser.add_argument("--ideal-clocks", action="store_true", help="keep the clocks ideal, for netlists without a tree")
     parser.add_argument("--placed", action="store_true",
                         help="write netlists from build/LEVEL/3_place.odb and time them with --no-spef --ideal-clocks")
+    parser.add_argument("--placed-top", action="store_true",
+                        help=f"write the top's netlist from build/{TOP}/3_place.odb and time it with the "
+                             "partitions' final netlists and parasitics, the clock ideal in the top")
     parser.add_argument("--liberty-dir", default="build/asap7")
     parser.add_argument("--sram-liberty", default="build/asap7/fakeregfile_64x64.lib")
     parser.add_argument("--func-sdc", default=f"constraints/{TOP}_func.sdc")
     parser.add_argument("--shift-sdc", default=f"constraints/{TOP}_shift.sdc")
+    parser.add_argument("--out", default="build/flat")
+    parser.add_argument("--sta", default=os.environ.get("STA", "sta"))
+    parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
+
+
+def settle_input_arguments(parser, arguments):
+    if arguments.placed and arguments.placed_top:
+        parser.error("--placed and --placed-top exclude each other")
+    if arguments.placed:
+        arguments.no_spef = arguments.ideal_clocks = True
+
+
+def parse_arguments(argv):
+    parser = argparse.ArgumentParser(description="Flat timing of Whitney-RBR across the partition boundaries")
+    add_input_arguments(parser)
     parser.add_argument("--port-budgets", default="signoff/rbr_port.toml")
     parser.add_argument("--switch-budgets", default="signoff/rbr_switch.toml")
-    parser.add_argument("--out", default="build/flat")
     parser.add_argument("--report", default=None, help="default OUT/flat_timing.rpt")
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--paths", type=int, default=10, help="worst paths listed for each session")
     parser.add_argument("--jobs", type=int, default=2, choices=[1, 2], help="sessions run side by side")
-    parser.add_argument("--sta", default=os.environ.get("STA", "sta"))
-    parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--selftest", action="store_true",
                         help=f"time the slow functional session and expect {TIGHT_CASE} to fail")
     arguments = parser.parse_args(argv)
+    settle_input_arguments(parser, arguments)
     arguments.corners = [corner for corner in arguments.corners.split(",") if corner]
     arguments.modes = [mode for mode in arguments.modes.split(",") if mode]
     if not set(arguments.corners) <= set(CORNER_TAGS) or not set(arguments.modes) <= set(MODES):
         parser.error("corners are slow and fast, modes func and shift")
-    if arguments.placed:
-        arguments.no_spef = arguments.ideal_clocks = True
     if arguments.report is None:
         arguments.report = os.path.join(arguments.out, "flat_timing.rpt")
     return arguments
+
+
+def spef_file(arguments, key, corner):
+    chosen = getattr(arguments, f"{key}_spef_{corner}") or getattr(arguments, f"{key}_spef")
+    return chosen.format(corner=corner, tag=CORNER_TAGS[corner])
 
 
 def gather_inputs(arguments):
     sta = shutil.which(arguments.sta)
     if sta is None:
         raise Unusable(f"no {arguments.sta} on the PATH")
-    inputs = {"sta": sta, "clocks": "ideal" if arguments.ideal_clocks else "propagated",
-              "spef_used": not arguments.no_spef, "liberty": {}, "spef": {}}
+    clocks = "ideal" if arguments.ideal_clocks else "partitions" if arguments.placed_top else "propagated"
+    inputs = {"sta": sta, "clocks": clocks, "spef_used": not arguments.no_spef, "top_spef": not arguments.placed_top,
+              "liberty": {}, "spef": {}}
     if arguments.placed:
         placed = write_placed_netlists(arguments, os.path.join(arguments.out, "placed"))
         netlists = [placed["rbr_port"], placed["rbr_switch"], placed[TOP]]
+    elif arguments.placed_top:
+        finals = [require(arguments.port_netlist, "netlist"), require(arguments.switch_netlist, "netlist")]
+        placed = write_placed_netlists(arguments, os.path.join(arguments.out, "placed"), [TOP])
+        netlists = finals + [placed[TOP]]
     else:
         netlists = [arguments.port_netlist, arguments.switch_netlist, arguments.top_netlist]
     inputs["netlists"] = [require(path, "netlist") for path in netlists]
@@ -578,13 +639,13 @@ def gather_inputs(arguments):
         inputs["liberty"][corner] = liberty_files(arguments.liberty_dir, arguments.sram_liberty, corner)
         spef = []
         if not arguments.no_spef:
-            spef.append(("", require(arguments.top_spef.format(corner=corner), "parasitics")))
+            if inputs["top_spef"]:
+                spef.append(("", require(spef_file(arguments, "top", corner), "parasitics")))
             for instance in INSTANCES["rbr_port"]:
-                spef.append((instance, require(arguments.port_spef.format(corner=corner), "parasitics")))
-            spef.append(("u_switch", require(arguments.switch_spef.format(corner=corner), "parasitics")))
+                spef.append((instance, require(spef_file(arguments, "port", corner), "parasitics")))
+            spef.append(("u_switch", require(spef_file(arguments, "switch", corner), "parasitics")))
         inputs["spef"][corner] = spef
     inputs["sdc"] = {"func": require(arguments.func_sdc, "SDC"), "shift": require(arguments.shift_sdc, "SDC")}
-    inputs["budget_files"] = [arguments.port_budgets, arguments.switch_budgets]
     return inputs
 
 
@@ -599,6 +660,7 @@ def flat_timing(arguments, budget_cases=()):
     """Run the sessions and write the report for the real budgets and for each case; return the failures of each."""
     os.makedirs(arguments.out, exist_ok=True)
     inputs = gather_inputs(arguments)
+    inputs["budget_files"] = [arguments.port_budgets, arguments.switch_budgets]
     budgets = read_budgets(arguments.port_budgets, "rbr_port") + read_budgets(arguments.switch_budgets, "rbr_switch")
     uncertainty = {mode: clock_uncertainty(inputs["sdc"][mode]) for mode in arguments.modes}
     sessions = run_sessions(arguments, inputs)
@@ -658,6 +720,8 @@ def main(argv):
     say(f"FLAT TIMING {'FAIL' if failures else 'PASS'}: report {arguments.report}")
     if arguments.no_spef:
         say("Timed without parasitics (--no-spef)")
+    elif arguments.placed_top:
+        say("Timed with the placed top, which has no parasitics and an ideal clock (--placed-top)")
     return 1 if failures else 0
 
 

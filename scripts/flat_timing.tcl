@@ -39,6 +39,25 @@ foreach {path file} $::env(FLAT_SPEF) {
   }
 }
 
+# Cells inside a partition that its clock pins drive
+proc partition_clock_roots {partition} {
+  set roots {}
+  foreach pin [get_pins $partition/*] {
+    set net [$pin net]
+    if {$net eq "NULL" || [get_property $pin direction] ne "input"} continue
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {![get_property $other is_hierarchical] && [string match $partition/* [get_full_name $other]]
+          && [sta::is_clock $other]} {
+        lappend roots $other
+      }
+    }
+    $connected finish
+  }
+  return $roots
+}
+
 # Read the corner's views
 # Drop the warnings that the ASAP7 views give on every read, because they
 # would fill the log. They concern the output timing groups and the fast
@@ -119,6 +138,29 @@ set clock [lindex [all_clocks] 0]
 if {[llength [all_clocks]] != 1} {
   error "expected one clock, found [llength [all_clocks]]"
 }
+
+# Propagate the clock from each partition's clock pin
+# Drop the clock port's driving cell, because alone on the placed top's
+# unbuffered clock net it would put several ns of delay and slew in front
+# of every partition tree. No SDC command removes a driving cell, so the
+# cell is set to NULL. The top's own registers stay ideal.
+if {$clocks eq "partitions"} {
+  foreach source [get_ports [lmap pin [get_property $clock sources] {get_full_name $pin}]] {
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        sta::set_drive_cell_cmd NULL NULL $source NULL 0 0 NULL $edge $side
+      }
+    }
+    set_input_transition 0 $source
+  }
+  foreach partition $partitions {
+    set roots [partition_clock_roots $partition]
+    if {![llength $roots]} {
+      error "the clock reaches no pin of $partition"
+    }
+    set_propagated_clock $roots
+  }
+}
 record clock [get_full_name $clock] [ps [$clock period]]
 
 # Summarize the corner's check
@@ -128,7 +170,9 @@ record summary $check [ps [sta::worst_slack_cmd $check]] [ps [sta::total_negativ
 
 # Measure each level's mean clock arrival
 # Take the latencies from the SDC's own measure, so that the means are those
-# that at_mean_arrival counts from. The SRAMs are no sinks of the tree.
+# that at_mean_arrival counts from. The SRAMs are no sinks of the tree. Where
+# the top's clock is ideal its registers count at 0, as in the paths, because
+# the raw arrival there still holds the unbuffered clock gates' delay.
 proc region {name} {
   global partitions
   set head [lindex [split $name /] 0]
@@ -137,13 +181,17 @@ proc region {name} {
   }
   return top
 }
-if {$clocks eq "propagated"} {
+if {$clocks ne "ideal"} {
   set latencies [::clock_arrival::latencies {fakeregfile_64x64}]
   set counts [dict create]
   set sums [dict create]
   dict for {pin corners} [dict get $latencies [get_full_name $clock]] {
     set time [lindex [dict values $corners] 0]
-    foreach key [list [region [sta::get_full_name $pin]] all] {
+    set name [sta::get_full_name $pin]
+    if {$clocks eq "partitions" && [region $name] eq "top"} {
+      set time 0.0
+    }
+    foreach key [list [region $name] all] {
       dict incr counts $key
       dict set sums $key [expr {[dict exists $sums $key] ? [dict get $sums $key] + $time : $time}]
     }

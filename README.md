@@ -26,66 +26,70 @@ channels.
 
 ## Status
 
-This is the first full pass, cut before it reached the top: the switch is
-routed, streamed to GDS and run through the whole sign-off command; the port
-is in detailed routing; the top is placed, its clock tree built and globally
-routed on provisional port views. **Nothing is signed off.** The RTL is
-frozen at commit `8cb12af` (doc/plan.rst, RTL freeze), and one change
-since, with its reason: the queue's credit assertion waits for a first reset. The figures below come
-from the flow of commit `fba63bd` and the runs named in them
-(`runs/runs.rst`); the bench figures from the switch's sign-off run of that
-commit. `.ci/run` passed on commit `912458d` in 12 minutes.
+Second pass, cut while the top was in its global-route repair: both
+partitions are routed, repaired by the post-route ECO stage, streamed to GDS
+and run through the whole sign-off command, which returns SIGNOFF OPEN for
+each (every miss is listed in `signoff/pending`). The top has been
+synthesized with the retimed configuration, placed, its clock tree built and
+globally routed on the routed partitions' views, but has no final database,
+GDS or sign-off run yet. **Nothing is signed off.** The RTL is frozen at
+commit `8cb12af` (doc/plan.rst, RTL freeze), with two changes since, each
+with its reason: the queue's credit assertion waits for a first reset, and
+the top registers the configuration once more for each column of ports. The
+partition figures below come from the flow of commit `0d1182d` and the
+sign-off runs of those databases (`runs/second-route.rst`, `runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | switch: setup −29.2 ps (10 outputs), hold −9.4 ps (rst_n input) after routing and extraction; port −14.3 ps and top −189.5 ps at global route (top on provisional port views) | sign-off run 10, runs 11, 12 |
-| Clock, shift | 10 ns | switch: setup +4.83 ns, hold −9.4 ps | sign-off run 10 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | switch: setup −8.3 ps (3 scan-input paths), hold +1.9 ps; port: setup −22.4 ps (2 scan-input paths), hold −4.7 ps (4 static inputs); top −130.7 ps at global route before repair | sign-off runs 13, 14; run 18 |
+| Clock, shift | 10 ns | switch: setup +4.82 ns, hold +1.9 ps; port: setup +4.88 ns, hold −4.7 ps | sign-off runs 13, 14 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
 | Through latency | at most 4 cycles | 3 | bench `latency` |
 | Transfer latency | at most 13 cycles | 10 | bench `latency` |
 | Starting utilization | port 54%, switch 50% | port 26.3%, switch 22.3% at synthesis (30.8%, 28.9% as placed) | floorplan check |
-| Die outline | stated at RTL freeze | 301.464 x 151.944 um, 45,806 um2 | run 12 |
+| Die outline | stated at RTL freeze | 301.464 x 151.944 um, 45,806 um2 | run 18 |
 | Plain channels | at most 12 um | only the south-edge slivers (1.06 and 0.96 um); station channels have rows | floorplan check, run 12 |
-| Layers | partitions M1–M6, top to M7, M8–M9 power | switch routed on M2–M6 | sign-off run 10 |
-| SLVT share | at most 25% every level | port 2.8%, switch 5.0%, top 3.2% (placed) | floorplan check |
-| Static IR drop | 0.5% per partition, 1.5% top | switch 0.28% | sign-off run 10 |
-| Cells | about 112,000 placed | switch 13,932 placed with taps; port about 8,500 and top 14,946 before routing | runs 10 to 12 |
-| Coverage | 90% of lines and branches | 100% lines (405), 100% branches (133), top bench | CI |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (top); 14 of 30 on the switch alone | CI, sign-off run 10 |
+| Layers | partitions M1–M6, top to M7, M8–M9 power | partitions routed on M2–M6 | sign-off runs 13, 14 |
+| SLVT share | at most 25% every level | port 6.3%, switch 6.9% (routed), top 3.2% (placed, run 12) | floorplan check |
+| Static IR drop | 0.5% per partition, 1.5% top | switch 0.28%; port 0.99% | sign-off runs 13, 14 |
+| Power | | switch 11.0 mW, port 60.8 mW | sign-off runs 13, 14 |
+| Clock tree | | switch 226 ps, 18 ps skew; port 224 ps, 85 ps skew (one far leaf) | sign-off runs 13, 14 |
+| Cells | about 112,000 placed | port 14,694 and switch 15,064 placed with taps (four ports and the switch 73,840); the top 19,442 with taps after its tree on provisional views | runs 12 to 14 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches, top bench | CI |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 20 of 20; port 24 of 30, control passes; switch 22 of 30, control passes | CI, sign-off runs 13, 14 |
 
 ## What is closed and what is open
 
 Closed in this landing:
 
-- The flow to GDS: clock tree with the SRAMs hung early on the register tree,
-  global routing with repair, filled rows, detailed routing, extraction,
-  stream-out with the partitions' GDS, and partition views from the routed
-  database, one corner per session (`make gds`, `make signoff`).
-- The switch partition: routed with no router violation, DRC, LVS, routing,
-  grid, IR drop, power, clocks, crossings, equivalence, constraints and
-  coverage pass in the sign-off command (run 10).
-- The bench's protocol and stress runs (the protocol models'
-  counterexamples, the throttle clause, swap bursts and pairing), with
-  mutants at 28 of 30 and 20 of 20, and line and branch coverage in CI.
-- The four-state reset simulation in Icarus (19 control bits, in CI), the
-  scan shift simulation, the SLVT and channel checks and the flat timing
-  script, each seen to fail on a broken input.
+- Both partitions through detailed routing with no router violation, a
+  post-route timing ECO stage (`flow/eco.tcl`), extraction, GDS and their
+  abstracts and timing views; DRC, LVS, routing, grid, equivalence,
+  crossings, gate-level simulation, coverage and constraints pass in the
+  sign-off command for both, and clocks, IR drop and power for the switch.
+- Global routing of the top without overflow, with 50 rip-up rounds.
+- The register tree's root is balanced against the gated branches and the
+  partitions after the tree is built.
+- The configuration is retimed for each column of ports, with the copies
+  and the inhibit registers fixed beside their ports.
+- The clock report of the partition boundaries (`make clock-report`), seen
+  to fail on a cut clock, run on the routed partitions with the placed top.
 
 Open, and listed in signoff/pending:
 
-- The port's detailed route had not converged when this landing was cut, so
-  the port and the top have no final database, GDS or sign-off run.
-- The switch misses setup by 29 ps on ten outputs and hold by 9 ps on its
-  reset input, and 23 pins exceed the slew limit by 9 ps. The flow has no
-  post-route ECO yet: a scripted one reported 205,780 router violations in
-  its first pass and was taken out (runs/first-route).
-- 14 of 30 switch mutants are caught by the top's bench.
+- The top has no final database, GDS or sign-off run yet, and flat timing,
+  the scan shift and the clock report have not run on a routed top.
+- The partitions miss setup on a few scan-input paths, where the ECO's hold
+  mend spends more setup slack than it checks for, and the port misses hold
+  by 5 ps on static inputs whose budget leaves no window for a buffer.
+- The port's static IR drop is 0.99% against 0.5%, one leaf of its write
+  tree is 31 um from its cluster (126 ps of clock slew), and 29 of the
+  switch's pins exceed the slew limit by 4 ps.
+- Mutants: 24 (port) and 22 (switch) of 30 against 26.
 - Starting utilization below target at both partitions, and a strip of
   2.0:1 instead of about 6:1.
 - The top's scan chains differ by 15% in length.
-- At the top, the configuration registers reach the ports 190 ps late at
-  global routing and the global route overflows by 13,331 (run 12).
 - The stored class copies (DR-17) cannot be reached from the top-level pins.
 
 ## Using it
@@ -105,6 +109,7 @@ measure.
 | `make signoff` | `make gds`, then the sign-off command on every level and the own checks below |
 | `make check-reset`, `check-scan`, `check-targets`, `check-selftest` | Four-state reset simulation, scan shift through the top's chains, SLVT share and plain channels, and the checks on broken inputs |
 | `make flat-timing` | Flat timing of the three levels' netlists against the partition budgets |
+| `make clock-report` | Insertion delay and skew at the partition boundaries (`CLOCK_REPORT_ARGS=--placed-top` before the top is routed) |
 | `make model` | The Murphi protocol models |
 | `make cases` | The bench vectors from the reference model |
 
