@@ -289,7 +289,10 @@ the switch spans both rows at mid-strip. Every port touches the switch across a
 station channel, so no transfer passes over another partition. The port
 abstract's sides in R0 are: ring input on the west, ring output on the north
 side at its east end, switch interface and clock on the east, and control on
-the south. The four contexts are gcw R0, gccw MY, lcw MX and lccw R180.
+the south. The four contexts are gcw R0, gccw MY, lcw MX and lccw R180. The
+control pins of both rows therefore face the middle channel, where the
+floorplan fixes each column's configuration copy and the inhibit registers of
+its two ports, halfway between their control pins.
 
 The SRAMs stay upright (R0, R180, MX or MY). ASAP7 is a FinFET process, and a
 quarter turn would put the bit cells' gates at right angles to the standard
@@ -636,7 +639,7 @@ and the top keeps only 30 ps of those paths.
      -
      -
      - 913
-     - The top register sits in the north band above the ports. In the port the inhibit joins the select fan-out.
+     - The top register sits in the middle channel beside the port's control pins. In the port the inhibit joins the select fan-out.
    * - Injection request, from the port register to the top register
      - ``ig_req``
      - 300
@@ -652,7 +655,7 @@ and the top keeps only 30 ps of those paths.
      -
      -
      - 913
-     - The register block sits in the north band above the ports. The port compares the values with its counters and loads them into the observer.
+     - The configuration copy of each column of ports sits in the middle channel between its two ports' control pins. The port compares the values with its counters and loads them into the observer.
    * - Events, from the port registers to the top's first event register
      - ``event_pulse``
      - 300

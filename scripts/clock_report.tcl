@@ -30,109 +30,21 @@ proc region {name} {
   return top
 }
 
-# Cells inside a partition that its clock pins drive
-proc partition_clock_roots {partition} {
-  set roots {}
-  foreach pin [get_pins $partition/*] {
-    set net [$pin net]
-    if {$net eq "NULL" || [get_property $pin direction] ne "input"} continue
-    set connected [$net connected_pin_iterator]
-    while {[$connected has_next]} {
-      set other [$connected next]
-      if {![get_property $other is_hierarchical] && [string match $partition/* [get_full_name $other]]
-          && [sta::is_clock $other]} {
-        lappend roots $other
-      }
-    }
-    $connected finish
-  }
-  return $roots
-}
-
 record session $corner $mode $clocks
 
-# Check the inputs
-foreach file [concat $::env(FLAT_LIBERTY) $::env(FLAT_NETLISTS) $::env(FLAT_SDC)] {
-  if {![file isfile $file]} {
-    error "missing input $file"
-  }
-}
-foreach {path file} $::env(FLAT_SPEF) {
-  if {![file isfile $file]} {
-    error "missing parasitics $file"
-  }
-}
-
-# Read the corner's views
-# Drop the warnings that every read of the ASAP7 views gives.
-suppress_msg 1212 1140 1111
-log_step "reading [llength $::env(FLAT_LIBERTY)] Liberty files"
-foreach file $::env(FLAT_LIBERTY) {
-  read_liberty $file
-}
-
-# Link the three netlists
-log_step "linking"
-foreach file $::env(FLAT_NETLISTS) {
-  read_verilog $file
-}
-link_design whitney_rbr
-foreach partition $partitions {
-  if {[llength [get_cells -quiet $partition]] != 1} {
-    error "no partition instance $partition"
-  }
-}
-
-# Read the parasitics
-# Read the top's own file first, because a partition file read before it
-# would lose every net that crosses the partition's boundary.
-foreach {path file} $::env(FLAT_SPEF) {
-  log_step "reading [file tail $file] [expr {$path eq "" ? "at the top" : "into $path"}]"
-  if {$path eq ""} {
-    read_spef $file
-  } else {
-    read_spef -path $path $file
-  }
-}
+# Read and link the flat design
+source [file join [file dirname [info script]] flat_design.tcl]
+check_flat_inputs
+read_flat_design $partitions
+read_flat_parasitics
 
 # Apply the mode's constraints
-log_step "reading [file tail $::env(FLAT_SDC)]"
-if {$clocks eq "propagated"} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(FLAT_SDC)
-if {[llength [all_clocks]] != 1} {
-  error "expected one clock, found [llength [all_clocks]]"
-}
-set clock [lindex [all_clocks] 0]
-if {$clocks eq "propagated"} {
-  set_propagated_clock [all_clocks]
-} elseif {$clocks ne "partitions"} {
+# The report needs propagated clocks. A partition that the clock does not
+# reach is left to the register check below.
+if {$clocks ni {propagated partitions}} {
   error "the clock report needs propagated clocks, not $clocks"
 }
-
-# Propagate the clock from each partition's clock pin
-# Drop the clock port's driving cell, because alone on the placed top's
-# unbuffered clock net it would put several ns of delay and slew in front
-# of every partition tree. No SDC command removes a driving cell, so the
-# cell is set to NULL. A partition that the clock does not reach is left
-# to the register check below.
-if {$clocks eq "partitions"} {
-  foreach source [get_ports [lmap pin [get_property $clock sources] {get_full_name $pin}]] {
-    foreach edge {rise fall} {
-      foreach side {min max} {
-        sta::set_drive_cell_cmd NULL NULL $source NULL 0 0 NULL $edge $side
-      }
-    }
-    set_input_transition 0 $source
-  }
-  foreach partition $partitions {
-    set roots [partition_clock_roots $partition]
-    if {[llength $roots]} {
-      set_propagated_clock $roots
-    }
-  }
-}
+set clock [apply_flat_constraints $clocks $partitions 0]
 record clock [get_full_name $clock] [ps [$clock period]]
 
 # Measure every register's insertion delay
