@@ -211,12 +211,12 @@ placed instance, taps included. A record of each run is beside this table.
      - second route
    * - 18
      - ``whitney_rbr``
-     - global route on the routed partitions' views, repair running
-     - −130.7 at global route before repair
-     - −51,828.7
-     - −34.4
-     - 
-     - not run
+     - detailed route on the routed partitions' views, running
+     - −81.5 at global route after repair (−130.7 before)
+     - −22,216.6
+     - −47.3
+     - 0
+     - 2,839 after round 3
      - 
      - 
      - second route

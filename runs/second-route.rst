@@ -158,15 +158,27 @@ drives ``u_queue.write_flit[0]``, 31 um from its other 19 registers. Its IR
 drop needs denser M5 and M6 straps than the 5.4 um pitch of the partition
 grid.
 
+A variant kept the wires of every net that the repair did not touch, read
+the extraction from a separate session instead of extracting in the ECO's
+own session, and routed in detail on top of the kept wires (a scratch run on
+the switch's routed database, not part of the flow). Detailed routing
+started from 427 violations instead of 5,173, ended clean, and the database
+passed the sign-off routing check; setup and hold came out at −6.2 and
+−1.8 ps. The stage took 25 minutes on 4 threads, against 38 minutes on 8
+threads for the stage as it stands.
+
 Not done
 --------
 
-The top was in the hold repair of its global routing stage when this record
-was written. Setup repair on the global routes had taken it from −130.7 to
-−49.8 ps; the paths that remain run from ``reset_local_n`` to the event
-counters' synchronous reset, across the north band. No detailed route,
-GDS, flat timing on routed netlists, scan shift on routed netlists or
-sign-off run of the top exists yet. The clock report ran on the routed
+The top (run 18) finished its global routing stage in 61 minutes, most of
+it in hold repair on the global routes, which found 1,396 endpoints (many
+of them scan inputs between the event counters) and inserted only 18 buffers
+in about 55 minutes, since each change reroutes globally. Setup ended at −81.5 ps and hold at
+−47.3 ps after the second global route; the worst setup paths run from
+``reset_local_n`` to the event counters' synchronous reset, across the north
+band. Its detailed route was in its third round when this record was
+written (11,425, 3,080 and 2,839 violations). No final database, GDS, flat
+timing on a routed top or sign-off run of the top exists yet. The clock report ran on the routed
 partitions with the placed top (clock ideal in the top): the ports' boundary
 registers sit at 176.8 ps mean at SS and the switch's at 163.2 ps, and the
 skew from port to switch registers is −10 ps on average.

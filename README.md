@@ -26,13 +26,14 @@ channels.
 
 ## Status
 
-Second pass, cut while the top was in its global-route repair: both
+Second pass, cut while the top was in detailed routing: both
 partitions are routed, repaired by the post-route ECO stage, streamed to GDS
 and run through the whole sign-off command, which returns SIGNOFF OPEN for
 each (every miss is listed in `signoff/pending`). The top has been
 synthesized with the retimed configuration, placed, its clock tree built and
-globally routed on the routed partitions' views, but has no final database,
-GDS or sign-off run yet. **Nothing is signed off.** The RTL is frozen at
+globally routed on the routed partitions' views, and was in detailed routing
+when this landing was cut; it has no final database, GDS or sign-off run
+yet. **Nothing is signed off.** The RTL is frozen at
 commit `8cb12af` (doc/plan.rst, RTL freeze), with two changes since, each
 with its reason: the queue's credit assertion waits for a first reset, and
 the top registers the configuration once more for each column of ports. The
@@ -41,7 +42,7 @@ sign-off runs of those databases (`runs/second-route.rst`, `runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | switch: setup −8.3 ps (3 scan-input paths), hold +1.9 ps; port: setup −22.4 ps (2 scan-input paths), hold −4.7 ps (4 static inputs); top −130.7 ps at global route before repair | sign-off runs 13, 14; run 18 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | switch: setup −8.3 ps (3 scan-input paths), hold +1.9 ps; port: setup −22.4 ps (2 scan-input paths), hold −4.7 ps (4 static inputs); top −81.5 ps at global route after repair (hold −47.3 ps) | sign-off runs 13, 14; run 18 |
 | Clock, shift | 10 ns | switch: setup +4.82 ns, hold +1.9 ps; port: setup +4.88 ns, hold −4.7 ps | sign-off runs 13, 14 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
@@ -68,7 +69,10 @@ Closed in this landing:
   abstracts and timing views; DRC, LVS, routing, grid, equivalence,
   crossings, gate-level simulation, coverage and constraints pass in the
   sign-off command for both, and clocks, IR drop and power for the switch.
-- Global routing of the top without overflow, with 50 rip-up rounds.
+- Global routing of the top without overflow, with 50 rip-up rounds, on the
+  routed partitions' views.
+- The shift simulation passes all eight top chains (1,678 to 1,915 flops) on
+  the routed partitions' netlists with the placed top.
 - The register tree's root is balanced against the gated branches and the
   partitions after the tree is built.
 - The configuration is retimed for each column of ports, with the copies
