@@ -216,7 +216,7 @@ placed instance, taps included. A record of each run is beside this table.
      - −22,216.6
      - −47.3
      - 0
-     - 2,839 after round 3
+     - 245 after round 8, running
      - 
      - 
      - second route

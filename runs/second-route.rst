@@ -176,9 +176,13 @@ of them scan inputs between the event counters) and inserted only 18 buffers
 in about 55 minutes, since each change reroutes globally. Setup ended at −81.5 ps and hold at
 −47.3 ps after the second global route; the worst setup paths run from
 ``reset_local_n`` to the event counters' synchronous reset, across the north
-band. Its detailed route was in its third round when this record was
-written (11,425, 3,080 and 2,839 violations). No final database, GDS, flat
-timing on a routed top or sign-off run of the top exists yet. The clock report ran on the routed
+band. Its detailed route had fallen to 245 violations after eight rounds
+(11,425, 3,080, 2,839, 481, 323, 247, 245) when this landing was cut, and
+was levelling off. The marker report of round 8 puts all 249 markers in the
+two station channels (x 120 to 140 um and 180 to 200 um): metal spacing
+(146) and shorts (79) on M6, M4 and M5, where the port's and the switch's
+facing pins on M4 and M6 meet the eject stations' cells. No final database,
+GDS, flat timing on a routed top or sign-off run of the top exists yet. The clock report ran on the routed
 partitions with the placed top (clock ideal in the top): the ports' boundary
 registers sit at 176.8 ps mean at SS and the switch's at 163.2 ps, and the
 skew from port to switch registers is −10 ps on average.

@@ -32,13 +32,15 @@ and run through the whole sign-off command, which returns SIGNOFF OPEN for
 each (every miss is listed in `signoff/pending`). The top has been
 synthesized with the retimed configuration, placed, its clock tree built and
 globally routed on the routed partitions' views, and was in detailed routing
-when this landing was cut; it has no final database, GDS or sign-off run
-yet. **Nothing is signed off.** The RTL is frozen at
+when this landing was cut (245 violations after eight rounds, all in the
+station channels); it has no final database, GDS or sign-off run yet. **Nothing is signed off.** The RTL is frozen at
 commit `8cb12af` (doc/plan.rst, RTL freeze), with two changes since, each
 with its reason: the queue's credit assertion waits for a first reset, and
 the top registers the configuration once more for each column of ports. The
 partition figures below come from the flow of commit `0d1182d` and the
 sign-off runs of those databases (`runs/second-route.rst`, `runs/signoff.csv`).
+`.ci/run` passed on commit `fb0aedc` in 13 minutes; the commits after it
+change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
