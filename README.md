@@ -11,18 +11,14 @@ flits per cycle between the rings. The top level holds the eject stations, the
 injection-guarantee wires and an AHB-Lite register block with 40 event
 counters.
 
-![Routed switch partition](doc/images/rbr_switch_routed.png)
+![Routed ring port](doc/images/rbr_port_routed.png)
 
-The routed switch (run 10): the crossbar's 1,144 output registers fill the
-middle of the 40 x 123 um partition, with the port-side pins on its west and
-east edges and the clock pin at the top.
-
-![Placed top level](doc/images/whitney_rbr_placed.png)
-
-The placed top on provisional port views (run 12): the north band with the
-register block and counters, the four ports in their contexts (gcw R0, gccw
-MY, lcw MX, lccw R180) and the switch at mid-strip between the station
-channels.
+The routed ring port (run 13, image from `flow/image.tcl` by `make
+gds-rbr_port`): 104.6 x 59.4 um, the five SRAMs along the south edge with
+their pin edges paired across shared channels, the ring input on the west
+edge, the switch interface on the east edge, the ring output at the north
+edge's east end and the control pins at the middle of the south edge. The
+top is not routed yet.
 
 ## Status
 
