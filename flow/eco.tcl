@@ -1,10 +1,12 @@
 # Timing ECO on the routed design
 #
-# Repairs slew, setup and hold on the extracted wiring of 5_route.odb and
-# routes the design again from the updated global routes. Only cells that the
-# repair adds or resizes move. Every signal wire is taken off before detailed
-# routing: on the routed switch, a detailed route that kept the old wires
-# beside the new guides started from some 200,000 violations.
+# Repairs slew, setup and hold on the extracted wiring of 5_route.odb
+# (5_route.spef, written by extract.tcl in a session of its own) and routes
+# again the nets of the cells that the repair adds, resizes or moves. Only
+# those cells move, and every other wire stays. On the routed switch, the
+# detailed route so started from 427 violations and ended clean in 22 min at 4
+# threads, where taking every wire off started it from 5,173 and took 36 min
+# at 8.
 
 set flow_dir [file dirname [file normalize [info script]]]
 set design $::env(DESIGN_NAME)
@@ -25,20 +27,12 @@ set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# Extract and annotate each corner from the SPEF. Extraction annotated in the
-# session reached only one of the two corners: the routed switch read +24 ps
-# of setup so, and -33 ps from the same wiring read back from SPEF.
-proc annotate_extraction {} {
-  global platform_dir build_dir design
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco.spef
-  file delete $design.totCap
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco.spef
-  }
+# Annotate each corner from the SPEF. Extraction annotated in the session
+# reached only one of the two corners: the routed switch read +24 ps of setup
+# so, and -33 ps from the same wiring read back from SPEF.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_route.spef
 }
-annotate_extraction
 report_timing_summary 5_2_before_eco
 
 # Note each cell's master and place, to find the cells that the repair adds,
@@ -53,7 +47,10 @@ proc cell_signatures {} {
 
 # Mend the hold misses that repair_timing leaves where setup allows. On the
 # routed port it left scan_in[0] to an SI pin at -16.5 ps with 37 ps of
-# setup slack, and its buffers went elsewhere.
+# setup slack, and its buffers went elsewhere. A BUFx2 RVT took 49 to 55 ps
+# at the slow corner on the top's global routes, and mends on endpoints with
+# less setup slack than that left three scan_in paths of the first routed
+# switch 8 ps short of setup: mend only where 60 ps of setup slack remain.
 proc mend_hold {rounds} {
   set index 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -71,7 +68,7 @@ proc mend_hold {rounds} {
     set mended 0
     foreach {pin hold} $misses {
       set setup [get_property $pin slack_max]
-      if {![string is double -strict $setup] || $setup + $hold < 15.0} continue
+      if {![string is double -strict $setup] || $setup < 60.0} continue
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_mend_$index \
         -net_name hold_mend_net_$index
       incr index
@@ -126,14 +123,20 @@ dict for {name signature} $after {
 log_step "the repair added, resized or moved $changed cells"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
-# Take off every signal wire and route again along the updated guides
+# Take off any wire still left on the nets of the added, resized and moved
+# cells. The incremental global route took all of them off itself on both
+# partitions.
 set destroyed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+dict for {name signature} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
 }
 log_step "took the wires off $destroyed nets"
@@ -148,7 +151,13 @@ log_step "detailed route left [detailed_route_num_drvs] violations"
 # database, and a database saved after it broke the technology rules in
 # about 11,000 places that the router had left clean.
 save_stage 5_3_eco
-annotate_extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+file delete $design.totCap
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
 report_timing_summary 5_3_eco
 report_stage_cells 5_3_eco
 log_step "ECO took [expr {[clock seconds] - $start_time}] s"

@@ -166,11 +166,13 @@ $(BUILD_ROOT)/$(1)/5_route.odb: $(BUILD_ROOT)/$(1)/route.sum
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/route.log flow/route.tcl
 
 $(BUILD_ROOT)/$(1)/eco.sum: FORCE $(BUILD_ROOT)/$(1)/5_route.odb $(call sdc_file,$(1)) \
-  $(wildcard flow/lib/*.tcl) flow/eco.tcl flow/fill.tcl flow/$(1)/setup.tcl
+  $(wildcard flow/lib/*.tcl) flow/extract.tcl flow/eco.tcl flow/fill.tcl flow/$(1)/setup.tcl
 	$$(call update_checksum,$(ROUTE_THREADS))
 
 $(BUILD_ROOT)/$(1)/5_3_eco.odb: $(BUILD_ROOT)/$(1)/eco.sum
 	@echo "Repairing timing on the routed $(1)"
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/extract.log flow/extract.tcl
 	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/eco.log flow/eco.tcl
 

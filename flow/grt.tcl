@@ -43,7 +43,12 @@ log_step "repair on global routes"
 # The margins cover the change from global routes to extracted wiring, which
 # cost the first routed switch 46 ps of setup and 7 ps of hold.
 repair_timing -setup -setup_margin 20 -max_utilization 90 -repair_tns 50
-repair_timing -hold -hold_margin 15 -max_utilization 90 -max_buffer_percent 40
+# A level may leave hold to the tree stage and the ECO (grt_hold_repair 0 in
+# its setup): on the top, hold repair on global routes added 18 buffers in
+# 55 min.
+if {![info exists grt_hold_repair] || $grt_hold_repair} {
+  repair_timing -hold -hold_margin 15 -max_utilization 90 -max_buffer_percent 40
+}
 cap_slvt_share $slvt_share
 detailed_placement
 check_placement -verbose

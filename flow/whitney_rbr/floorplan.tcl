@@ -237,3 +237,69 @@ $blockage setSoft
 
 # Build the power grid
 build_top_grid
+
+# Cut the top's M6 straps back from the partitions' west and east edges. The
+# partitions bring their switch-side and ring pins out on M4 and M6 there,
+# placed between their own M6 straps, whose rows the top's straps do not
+# share. Run to the edges, the top's straps sat 0.1 um from the partitions'
+# M6 pins on the same rows, and the detailed route stalled at 244 violations
+# (M4 to M6 spacing and shorts beside those pins, all in the station
+# channels). The partitions take their supply from the top's M7 straps, and
+# the channels' M6 straps keep their vias to the M7 straps further in.
+proc trim_straps_at_partitions {layer_name gap} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($gap * $dbu)}]
+  set zones {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeregfile* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend zones [list [expr {[$box xMin] - $gap}] [$box yMin] [$box xMin] [$box yMax] west]
+    lappend zones [list [$box xMax] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax] east]
+  }
+  set trimmed 0
+  set removed_vias 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set touched {}
+        foreach zone $zones {
+          lassign $zone zx0 zy0 zx1 zy1
+          if {[$box xMax] > $zx0 && [$box xMin] < $zx1 && [$box yMax] > $zy0 && [$box yMin] < $zy1} {
+            lappend touched $zone
+          }
+        }
+        if {[llength $touched] == 0} continue
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          if {[[$via getBottomLayer] getName] eq $layer_name || [[$via getTopLayer] getName] eq $layer_name} {
+            odb::dbSBox_destroy $box
+            incr removed_vias
+          }
+          continue
+        }
+        if {[[$box getTechLayer] getName] ne $layer_name} continue
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        foreach zone $touched {
+          lassign $zone zx0 zy0 zx1 zy1 side
+          if {$side eq "west"} {
+            set x1 [expr {min($x1, $zx0)}]
+          } else {
+            set x0 [expr {max($x0, $zx1)}]
+          }
+        }
+        if {$x1 > $x0} {
+          odb::dbSBox_create $swire [$box getTechLayer] $x0 [$box yMin] $x1 [$box yMax] [$box getWireShapeType]
+        }
+        odb::dbSBox_destroy $box
+        incr trimmed
+      }
+    }
+  }
+  log_step "cut $trimmed $layer_name straps back by [expr {$gap / double($dbu)}] um from the partitions' edges, removed $removed_vias vias"
+}
+trim_straps_at_partitions M6 1.0

@@ -23,6 +23,11 @@ foreach corner {slow typical fast} {
     $partition_dir/rbr_switch/rbr_switch_$corner.lib]
 }
 
+# Leave hold to the tree stage and the ECO. Hold repair on the top's global
+# routes took 55 min for 18 buffers, and after the global route that
+# followed it, hold stood at -47.3 ps against -34.4 ps before the repair.
+set grt_hold_repair 0
+
 # Placement and scan, with the partitions' chain lengths for the report
 set place_density 0.65
 
