@@ -2219,6 +2219,33 @@ module whitney_rbr_tb;
     ahb_write(REG_IG_THRESHOLD, 32'd100);
   endtask
 
+  // An IG_THRESHOLD of 0 counts from the first cycle with a head held, and an empty head buffer counts nothing.
+  task automatic zero_threshold_case(int port);
+    int id;
+    int sent;
+    int rise;
+    int seen;
+
+    ahb_write(REG_IG_THRESHOLD, 32'd0);
+    step(40);
+    if (ig_req != 4'b0) fail($sformatf("ig_req %b high with every head buffer empty and IG_THRESHOLD 0", ig_req));
+
+    // hold one head behind ig_inhibit
+    inhibit_level[port] = 1'b1;
+    send(partner(port), KIND_EJECT, port, -1, -1, -1, 1'b0, id, sent);
+    wait_ig(port, 1'b1, 30, rise);
+    if (rise < 0) fail($sformatf("ig_req[%0d] did not rise with a head held and IG_THRESHOLD 0", port));
+    else progress($sformatf("IG_THRESHOLD 0: ig_req[%0d] rose %0d cycles after the transfer", port, rise - sent));
+
+    // release it and stay idle
+    inhibit_level[port] = 1'b0;
+    wait_ig(port, 1'b0, 20, seen);
+    if (seen < 0) fail($sformatf("ig_req[%0d] did not fall after the injection", port));
+    step(40);
+    if (ig_req != 4'b0) fail($sformatf("ig_req %b high after the injection with IG_THRESHOLD 0", ig_req));
+    ahb_write(REG_IG_THRESHOLD, 32'd100);
+  endtask
+
   task automatic run_guarantee();
     int id;
     int sent;
@@ -2336,6 +2363,9 @@ module whitney_rbr_tb;
     ahb_write(REG_IG_THRESHOLD, threshold);
     starve_case(LCCW, threshold, gap_cycle);
     drain(1000);
+
+    // count requests with no threshold
+    zero_threshold_case(GCCW);
     check_counters(10'h1FF);
     run_admission_sequences();
     saturation_case();
