@@ -1615,6 +1615,26 @@ module whitney_rbr_tb;
     end
   endtask
 
+  // Turn the observer off at each cycle of one round trip of a watched flit, then on again,
+  // and reserve the next flit after one denial. The first flit is taken elsewhere before it
+  // returns, so its header cannot resume the watch.
+  task automatic restart_sweep(int watched, int dest, int competitor, int rtt);
+    int w;
+    int sent;
+
+    for (int offset = 0; offset < rtt; offset++) begin
+      send(watched, KIND_EJECT, dest, 1, -1, -1, 1'b0, w, sent);
+      remove_id[watched] = w;
+      at_cycle(sent + 2 + offset);
+      ahb_write(REG_OBS_THRESHOLD, 32'd0);
+      at_cycle(sent + rtt + 2);
+      remove_id[watched] = 0;
+      ahb_write(REG_OBS_THRESHOLD, 32'd1);
+      progress($sformatf("observer on %s off and on again at offset %0d of a watch", port_name(watched), offset));
+      reservation_case(watched, dest, competitor, rtt, 1, 1'b0);
+    end
+  endtask
+
   // tie both ports of the other ring into one queue
   task automatic round_robin_case(int dest, int ties);
     int first;
@@ -1677,20 +1697,27 @@ module whitney_rbr_tb;
     round_robin_case(LCW, 6);
     drain(400);
 
-    // turn the observer off
+    // Deny a watched flit below the threshold, then turn the observer off before the
+    // pass that would reserve it. Without a reservation lccw takes every freed entry.
     observer_setup(GCW, LCCW);
-    ahb_write(REG_OBS_THRESHOLD, 32'd0);
     send(LCW, KIND_EJECT, GCW, 1, -1, -1, 1'b0, x, sent);
     taken = 0;
-    for (int pass = 0; pass < 4; pass++) begin
-      wait_deflections(x, pass + 1, 200);
-      if (flit_state[x] != STATE_RING) break;
+    for (int pass = 1; pass <= 6; pass++) begin
+      wait_deflections(x, pass, 200);
+      if (flit_state[x] != STATE_RING || deflections[x] != pass) begin
+        fail($sformatf("unreserved lcw flit granted at pass %0d against lccw", pass));
+        break;
+      end
       pass_cycle = last_pass[x];
       open_gap(GCW, pass_cycle + 6);
+      if (pass == 3) ahb_write(REG_OBS_THRESHOLD, 32'd0);
       at_cycle(pass_cycle + 22 - 1);
-      taken += count_log(LCCW, pass_cycle + 6, pass_cycle + 22 - 1);
+      if (count_log(LCCW, pass_cycle + 6, pass_cycle + 22 - 2) == 0)
+        fail($sformatf("lccw did not take the entry freed after pass %0d of an unreserved flit", pass));
+      else taken++;
     end
-    progress($sformatf("observer off: flit deflected %0d times while lccw took %0d freed entries", deflections[x], taken));
+    progress($sformatf("below the threshold and with the observer off: flit deflected %0d times while lccw took %0d freed entries",
+                       deflections[x], taken));
     remove_id[LCW] = x;
     step(3 * 22);
     remove_id[LCW] = 0;
@@ -1702,6 +1729,9 @@ module whitney_rbr_tb;
     reservation_case(LCW, GCW, LCCW, 22, threshold, 1'b0);
     step(2 * 22);
     reservation_case(LCW, GCW, LCCW, 22, threshold, 1'b1);
+    ahb_write(REG_OBS_THRESHOLD, 32'd1);
+    restart_sweep(LCW, GCW, LCCW, 22);
+    ahb_write(REG_OBS_THRESHOLD, threshold);
     observer_finish(LCCW);
     observer_setup(GCCW, LCW);
     reservation_case(LCCW, GCCW, LCW, 22, threshold, 1'b0);
