@@ -2448,7 +2448,7 @@ module whitney_rbr_tb;
 
   // Offer one flit a cycle into an inhibited queue, flit i from sources[i], and check
   // each against rules 2 and 6. A deflected flit is taken off the ring when it comes round.
-  task automatic offer_from(int sources [$], int dest, int codes [$], int reserved_code, string what);
+  task automatic offer_from(int sources [$], int dest, int codes [$], int reserved_code, string what, int spacing = 1);
     int first;
     int id;
     int admitted_count;
@@ -2457,9 +2457,9 @@ module whitney_rbr_tb;
     bit admitted;
 
     first = now() + 2;
-    foreach (codes[i]) place_flit(sources[i], KIND_EJECT, dest, codes[i], first + i, -1, 1'b0);
+    foreach (codes[i]) place_flit(sources[i], KIND_EJECT, dest, codes[i], first + spacing * i, -1, 1'b0);
     for (int i = 0; i < codes.size(); i++) begin
-      at_cycle(first + i + 1);
+      at_cycle(first + spacing * i + 1);
       ids.push_back(placed_id[sources[i]]);
       discard[placed_id[sources[i]]] = 1'b1;
     end
@@ -2481,10 +2481,10 @@ module whitney_rbr_tb;
     progress($sformatf("%s: %0d of %0d admitted, %s", what, admitted_count, codes.size(), held_summary(dest)));
   endtask
 
-  task automatic offer(int source, int dest, int codes [$], int reserved_code, string what);
+  task automatic offer(int source, int dest, int codes [$], int reserved_code, string what, int spacing = 1);
     int sources [$];
     foreach (codes[i]) sources.push_back(source);
-    offer_from(sources, dest, codes, reserved_code, what);
+    offer_from(sources, dest, codes, reserved_code, what, spacing);
   endtask
 
   function automatic void repeat_code(ref int codes [$], input int code, input int count);
@@ -2526,7 +2526,7 @@ module whitney_rbr_tb;
   // Rule 6 on one queue. While the reserved class cannot enter, the other classes
   // take their own escape entries. Once it can, the last shared entry is kept for the
   // reserved flit, and only a class with a free escape entry of its own still enters.
-  task automatic throttle_clause_case(int dest, int reserved_code, int spare_code, bit crossed = 1'b0);
+  task automatic throttle_clause_case(int dest, int reserved_code, int spare_code, bit crossed = 1'b0, int freed = 1);
     int watcher;
     int source;
     int rtt;
@@ -2544,6 +2544,7 @@ module whitney_rbr_tb;
     else source = watcher == GCW ? GCCW : GCW;
     rtt = watcher < 2 ? 48 : 22;
     what = $sformatf("%s with class %0d reserved", port_name(dest), reserved_code);
+    if (freed > 1) what = {what, $sformatf(" and %0d entries freed", freed)};
     for (int code = 0; code < 4; code++) if (code != reserved_code && code != spare_code) others.push_back(code);
     inhibit_level = 4'hF;
     codes = {};
@@ -2566,9 +2567,9 @@ module whitney_rbr_tb;
     codes.push_back(reserved_code);
     offer(source, dest, codes, reserved_code, {what, ", which cannot enter"});
 
-    // free one shared entry and offer again before the reserved flit comes round
+    // free shared entries and offer again before the reserved flit comes round
     at_cycle(pass_cycle + rtt + 2);
-    release_one(dest);
+    repeat (freed) release_one(dest);
     codes = '{others[0], reserved_code, spare_code, others[1], spare_code, reserved_code};
     sources = '{source, source, source, watcher, watcher, watcher};
     offer_from(sources, dest, codes, reserved_code, {what, ", which can enter"});
@@ -2812,6 +2813,15 @@ module whitney_rbr_tb;
     codes = '{0, 1, 2, 3, 3, 0};
     offer(source, dest, codes, -1, $sformatf("%s, two shared entries left after a pause", name));
     protocol_drain(2000, $sformatf("%s last entries by escape", name));
+
+    // offer three flits for the last two entries with an idle cycle before each
+    inhibit_level = 4'hF;
+    codes = '{0, 1, 2, 3, 0, 1, 2, 3};
+    repeat_code(codes, 0, 54);
+    offer(source, dest, codes, -1, $sformatf("%s filled to 62", name));
+    codes = '{2, 1, 3};
+    offer(source, dest, codes, -1, $sformatf("%s, two entries left, one cycle apart", name), 2);
+    protocol_drain(2000, $sformatf("%s last entries one cycle apart", name));
   endtask
 
   // longest injection wait: gcw is inhibited, swaps and meets a throttled flit before the coordinator's answer
@@ -3010,19 +3020,34 @@ module whitney_rbr_tb;
     drain(5000);
   endtask
 
+  // Throttle cases: destination, reserved class, spare class, reservation on the other
+  // port of the pair, entries freed. Verilator inlines every call of a task that waits,
+  // so the cases run from one loop to keep the bench's C++ and its compile time down.
+  localparam int THROTTLE_CASES = 11;
+  localparam int THROTTLE_CASE [THROTTLE_CASES][5] = '{
+    // reservation on the partner port
+    '{GCW, 0, 2, 0, 1},
+    '{GCCW, 0, 3, 0, 1},
+    '{LCW, 0, 1, 0, 1},
+    '{LCCW, 1, 3, 0, 1},
+    // reservation on the other port, spare class two codes away
+    '{GCW, 1, 3, 1, 1},
+    '{GCCW, 2, 0, 1, 1},
+    '{LCW, 1, 3, 1, 1},
+    '{LCCW, 0, 2, 1, 1},
+    // spare class one code away
+    '{GCCW, 0, 1, 1, 1},
+    // two shared entries left for the competitors
+    '{LCW, 2, 0, 0, 2},
+    '{LCCW, 3, 1, 0, 2}
+  };
+
   task automatic run_protocol();
     bring_up(2, 1);
     eject_log_on = 1'b1;
-    throttle_clause_case(GCW, 0, 2);
-    throttle_clause_case(GCCW, 0, 3);
-    throttle_clause_case(LCW, 0, 1);
-    throttle_clause_case(LCCW, 1, 3);
-
-    // hold the reservation on the other port of each pair, with the spare class two codes away
-    throttle_clause_case(GCW, 1, 3, 1'b1);
-    throttle_clause_case(GCCW, 2, 0, 1'b1);
-    throttle_clause_case(LCW, 1, 3, 1'b1);
-    throttle_clause_case(LCCW, 0, 2, 1'b1);
+    for (int i = 0; i < THROTTLE_CASES; i++)
+      throttle_clause_case(THROTTLE_CASE[i][0], THROTTLE_CASE[i][1], THROTTLE_CASE[i][2], THROTTLE_CASE[i][3] != 0,
+                           THROTTLE_CASE[i][4]);
     for (int dest = 0; dest < PORTS; dest++) last_entries_case(dest);
     livelock_case();
     swap_burst_case();
