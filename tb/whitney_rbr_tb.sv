@@ -1226,7 +1226,7 @@ module whitney_rbr_tb;
   // send flits on several ports at once, target -1 for none
   task automatic swap_case(string what, int gcw_target, int gccw_target, int lcw_target, int lccw_target,
                            bit [PORTS-1:0] expect_eject, logic [PORTS-1:0][1:0] route,
-                           inout int swapped_ids [$], inout int swapped_ports [$]);
+                           inout int swapped_ids [$], inout int swapped_ports [$], input int cls = -1);
     int at;
     int id;
     int targets [PORTS];
@@ -1239,7 +1239,7 @@ module whitney_rbr_tb;
     at = now() + 4;
     for (int p = 0; p < PORTS; p++) begin
       placed_ids[p].delete();
-      if (targets[p] >= 0) place_flit(p, KIND_EJECT, targets[p], -1, at, -1, 1'b0);
+      if (targets[p] >= 0) place_flit(p, KIND_EJECT, targets[p], cls, at, -1, 1'b0);
     end
     wait_placements();
     step(8);
@@ -1490,6 +1490,7 @@ module whitney_rbr_tb;
     for (int i = 1; i < next_id; i++) if (flit_state[i] == STATE_QUEUED && eject_cycle[i] <= rst_edge0) retire(i, STATE_LOST);
     at_cycle(rst_edge0 + length - 1);
     rst_level = 1'b1;
+    inhibit_level = 4'h0;
     place_flit(LCCW, KIND_EJECT, GCCW, -1, rst_edge0 + length, -1, 1'b1);
 
     // Write off again once the flits ejected just before edge 0 have left the pass
@@ -2824,6 +2825,108 @@ module whitney_rbr_tb;
     protocol_drain(2000, $sformatf("%s last entries one cycle apart", name));
   endtask
 
+  // A reserved flit meets a flit of the other port of its ring that takes its own escape entry.
+  // Both are admissible and unthrottled, so the reserved flit wins the destination.
+  task automatic reserved_tie_case(int dest, int watcher, int reserved_code, int rival_code);
+    int rival;
+    int x;
+    int y;
+    int sent;
+    int at;
+    int codes [$];
+    string what;
+
+    rival = watcher ^ 1;
+    what = $sformatf("reserved %s flit against %s into %s", port_name(watcher), port_name(rival), port_name(dest));
+    inhibit_level = 4'hF;
+    codes = {};
+    repeat_code(codes, reserved_code, 58);
+    offer(rival, dest, codes, -1, $sformatf("%s filled with class %0d", port_name(dest), reserved_code));
+
+    // reserve a flit that the full queue denies
+    take_deflected[watcher] = 1'b0;
+    send(watcher, KIND_EJECT, dest, reserved_code, -1, -1, 1'b0, x, sent);
+    wait_deflections(x, 4, 5 * 48);
+    if (flit_state[x] != STATE_RING || deflections[x] != 4) begin
+      fail($sformatf("%s: watched flit not denied four times", what));
+      return;
+    end
+
+    // free one shared entry and meet the reserved flit on its next pass
+    at = last_pass[x] + 48;
+    release_one(dest);
+    placed_ids[rival].delete();
+    place_flit(rival, KIND_EJECT, dest, rival_code, at, -1, 1'b0);
+    wait_placements();
+    y = placed_ids[rival][0];
+    discard[y] = 1'b1;
+    at_cycle(at + 6);
+    if (eject_cycle[x] != at || eject_cycle[y] == at)
+      fail($sformatf("%s: %s", what, eject_cycle[y] == at ? "rival granted" : "reserved flit not granted"));
+    else begin
+      expected_port[x] = byte'(dest);
+      progress($sformatf("%s: reserved flit granted, class %0d rival deflected", what, rival_code));
+    end
+    protocol_drain(2000, what);
+  endtask
+
+  // Swap from lccw with both global ports while their queues owe class 3 its escape entries.
+  // The class-0 flits are not admissible, whatever class 3 could take.
+  task automatic escape_swap_case();
+    int codes [$];
+    int swapped_ids [$];
+    int swapped_ports [$];
+
+    inhibit_level = 4'hF;
+    codes = {};
+    repeat_code(codes, 0, 58);
+    offer(LCCW, GCW, codes, -1, "gcw filled with class 0");
+    offer(LCCW, GCCW, codes, -1, "gccw filled with class 0");
+    offer(GCCW, LCCW, codes, -1, "lccw filled with class 0");
+    for (int p = 0; p < PORTS; p++) take_deflected[p] = 1'b1;
+    swap_case("lccw swaps class 0 with gcw beside free class-3 escape entries", LCCW, -1, -1, GCW, 4'b1001,
+              {2'(GCW), 2'(0), 2'(0), 2'(LCCW)}, swapped_ids, swapped_ports, 0);
+    swap_case("lccw swaps class 0 with gccw beside free class-3 escape entries", -1, LCCW, -1, GCCW, 4'b1010,
+              {2'(GCCW), 2'(0), 2'(LCCW), 2'(0)}, swapped_ids, swapped_ports, 0);
+    foreach (swapped_ids[i]) expected_port[swapped_ids[i]] = byte'(swapped_ports[i]);
+    protocol_drain(2000, "swap beside free escape entries");
+  endtask
+
+  // Free a shared entry, then an escape entry, with class 0 at three flits and two.
+  task automatic class_count_case(int dest);
+    int source;
+    int codes [$];
+    string name;
+
+    source = partner(dest);
+    name = port_name(dest);
+    inhibit_level = 4'hF;
+    codes = '{0, 0, 0, 1, 1, 2, 2, 3, 3};
+    repeat_code(codes, 1, 55);
+    offer(source, dest, codes, -1, $sformatf("%s filled, three class-0 flits at the head", name));
+    release_one(dest);
+    codes = '{1, 1};
+    offer(source, dest, codes, -1, $sformatf("%s, class 0 down to two flits", name));
+    release_one(dest);
+    codes = '{1, 0};
+    offer(source, dest, codes, -1, $sformatf("%s, class 0 down to one flit", name));
+    protocol_drain(2000, $sformatf("%s class-0 count", name));
+  endtask
+
+  // pulse rst_n with class-0 flits counted in every queue, then count from zero
+  task automatic reset_accounting_case();
+    int probe;
+    int codes [$];
+
+    inhibit_level = 4'hF;
+    codes = '{0, 0, 0, 0, 0};
+    for (int dest = 0; dest < PORTS; dest++) offer(partner(dest), dest, codes, -1, $sformatf("%s holds five class-0 flits", port_name(dest)));
+    reset_pulse(4, probe);
+    for (int p = 0; p < PORTS; p++) held[p].delete();
+    protocol_drain(2000, "reset with queued flits");
+    for (int dest = 0; dest < PORTS; dest++) class_count_case(dest);
+  endtask
+
   // longest injection wait: gcw is inhibited, swaps and meets a throttled flit before the coordinator's answer
   task automatic longest_wait_case();
     int reserved_id;
@@ -3049,11 +3152,17 @@ module whitney_rbr_tb;
       throttle_clause_case(THROTTLE_CASE[i][0], THROTTLE_CASE[i][1], THROTTLE_CASE[i][2], THROTTLE_CASE[i][3] != 0,
                            THROTTLE_CASE[i][4]);
     for (int dest = 0; dest < PORTS; dest++) last_entries_case(dest);
+    reserved_tie_case(LCCW, GCW, 0, 1);
+    reserved_tie_case(LCW, GCCW, 0, 2);
     livelock_case();
     swap_burst_case();
+    escape_swap_case();
     longest_wait_case();
     pairing_case();
     check_counters(10'h1DF);
+
+    // the reset clears the counters, so it comes last
+    reset_accounting_case();
   endtask
 
   //--------------------------------------------------------------------------
