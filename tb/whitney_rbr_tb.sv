@@ -2892,6 +2892,61 @@ module whitney_rbr_tb;
     protocol_drain(2000, "swap beside free escape entries");
   endtask
 
+  // Stream one class into a full queue while it injects its head, and return the cycle of the
+  // first admitted flit counted from that injection. Exactly one flit is admitted.
+  task automatic first_admission(int dest, int code, output int delay);
+    int source;
+    int first;
+    int id;
+    int admitted [$];
+
+    source = partner(dest);
+    take_deflected[source] = 1'b1;
+    placed_ids[source].delete();
+    first = now() + 2;
+    for (int i = 0; i < 20; i++) place_flit(source, KIND_EJECT, dest, code, first + i, -1, 1'b0);
+    at_cycle(first + 4);
+    release_one(dest);
+    wait_placements();
+    step(8);
+    foreach (placed_ids[source][i]) begin
+      id = placed_ids[source][i];
+      if (flit_state[id] == STATE_QUEUED || flit_state[id] == STATE_DELIVERED) admitted.push_back(id);
+    end
+    take_deflected[source] = 1'b0;
+    delay = 0;
+    if (admitted.size() != 1) begin
+      fail($sformatf("%s admitted %0d class-%0d flits for one freed entry", port_name(dest), admitted.size(), code));
+      return;
+    end
+    delay = eject_cycle[admitted[0]] - delivered_cycle[last_injected(dest)];
+    held[dest].push_back(code);
+    expected_port[admitted[0]] = byte'(dest);
+  endtask
+
+  // An entry is freed when its flit is injected, so a freed shared entry and a freed escape
+  // entry are first admitted after the same delay.
+  task automatic release_delay_case(int dest);
+    int shared_delay;
+    int escape_delay;
+    int codes [$];
+    string name;
+
+    name = port_name(dest);
+    inhibit_level = 4'hF;
+    codes = '{1, 0, 0, 1, 2, 2, 3, 3};
+    repeat_code(codes, 1, 56);
+    offer(partner(dest), dest, codes, -1, $sformatf("%s filled, class 1 at the head", name));
+    first_admission(dest, 2, shared_delay);
+    first_admission(dest, 0, escape_delay);
+    progress($sformatf("%s first admits %0d cycles after the injection into a shared entry, %0d into an escape entry",
+                       name, shared_delay, escape_delay));
+    if (shared_delay != escape_delay)
+      fail($sformatf("%s admits a freed shared entry %0d cycles after the injection and an escape entry %0d cycles after",
+                     name, shared_delay, escape_delay));
+    protocol_drain(2000, $sformatf("%s first admission", name));
+  endtask
+
   // Free a shared entry, then an escape entry, with class 0 at three flits and two.
   task automatic class_count_case(int dest);
     int source;
@@ -3152,6 +3207,7 @@ module whitney_rbr_tb;
       throttle_clause_case(THROTTLE_CASE[i][0], THROTTLE_CASE[i][1], THROTTLE_CASE[i][2], THROTTLE_CASE[i][3] != 0,
                            THROTTLE_CASE[i][4]);
     for (int dest = 0; dest < PORTS; dest++) last_entries_case(dest);
+    for (int dest = 0; dest < PORTS; dest++) release_delay_case(dest);
     reserved_tie_case(LCCW, GCW, 0, 1);
     reserved_tie_case(LCW, GCCW, 0, 2);
     livelock_case();
