@@ -477,7 +477,9 @@ interface specification states. Each run is named by its ``+test`` argument.
      - Reset of the bridge alone in mid-traffic, and accesses in the first
        cycle after it (DR-3, DR-10).
    * - ``observer``
-     - Reservation after repeated denials and its release (DR-6, DR-16).
+     - Reservation after repeated denials and its release, no reservation
+       below the threshold, and the observer turned off and on at every
+       point of a watch (DR-6, DR-16).
    * - ``errors``
      - Single and double errors through every queue, class-3 flits and
        errors in the class bits (DR-8).
@@ -486,15 +488,25 @@ interface specification states. Each run is named by its ``+test`` argument.
    * - ``por``
      - The power-on clear (DR-13).
    * - ``guarantee``
-     - The injection guarantee, and a swap that does not clear it (DR-15).
+     - The injection guarantee with ``IG_THRESHOLD`` at 0, 50, 80, 100 and
+       65,535, and a swap that does not clear it (DR-15).
    * - ``protocol``
-     - The protocol models' counterexamples, the throttle and the swap
-       pairing rules.
+     - The protocol models' counterexamples, the throttle, the last entries
+       of every queue, the first admission after an injection frees an
+       entry, ties against a reserved flit, swaps beside free escape entries,
+       the swap pairing rules, and admission after a reset with flits
+       queued.
 
 The bench keeps a scoreboard of every flit and checks delivery exactly once,
 with the data intact, on the right ring and in the preferred direction outside
 swaps. It cannot reach the stored class copies (DR-17), the credit counts or
-the scan chains from the pins.
+the scan chains from the pins. Two kinds of fault leave every pin unchanged.
+A switch output register that is clocked in every cycle changes only the flit
+offered to its port in cycles without a write, which the port never captures.
+A ``P_DEC`` valid bit that survives the first cycle of ``por_n`` changes only
+whether that cycle counts as an inhibited cycle, and the interface
+specification does not say whether a cycle in which ``por_n`` also holds the
+injection off is counted.
 
 Budgets
 -------
