@@ -1,0 +1,149 @@
+Mutant tests of the partitions
+==============================
+
+The sign-off runs 13 and 14 caught 24 of 30 port mutants and 22 of 30 switch
+mutants against a bar of 26. Each survivor was traced to the behaviour at the
+top-level pins that it changes and to the rule of the interface specification
+that it breaks, and the bench gained a case for it. Every case was first run
+on a scratch copy of the RTL with the mutation applied by hand, where it must
+fail, and on the unchanged RTL, where it must pass, from zero and from all-ones
+initial state. No RTL file changed.
+
+The checks were then run with the sign-off command on this branch, each with
+``--only lock,design,bench,mutants -j 4``. The draw is the same 30 mutants as
+in runs 13 and 14. The lock has nothing to compare outside the project's own
+checkout, so it reports N/A.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 188 s
+           note: survivor 0 (all): rtl/rbr_port_head.sv:62: u_queue.u_head.copy_b[0] stuck at 1 ...
+           note: survivor 1 (all): rtl/rbr_port_pass.sv:73: '!pass_clear' stuck at 1, in the logic of u_pass.dec_valid
+           note: survivor 14 (all): rtl/rbr_port_head.sv:62: bit 0 of 'copy_a & copy_b' stuck at 0 ...
+   SIGNOFF PARTIAL rbr_port (not signed off): 3 passed; not applicable: lock; ...
+
+   PASS  mutants      2 of 2 items passed, 160 s
+           note: survivor 1 (all): rtl/rbr_clock_gate.sv:9: u_crossbar.g_output[0].u_clock_gate.scan_en inverted
+                 at pin SE of u_crossbar.g_output[1].u_clock_gate.u_icg
+   SIGNOFF PARTIAL rbr_switch (not signed off): 3 passed; not applicable: lock; ...
+
+Survivors and their cases
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What changes at the pins
+     - Case
+   * - Port 3, the request event without its clear term
+     - The injection-guarantee request counter counts idle cycles when
+       ``IG_THRESHOLD`` is 0 or 1, with no rise of ``ig_req``.
+     - ``guarantee``, ``IG_THRESHOLD`` at 0 with the queues idle and with one
+       head held.
+   * - Port 21, the deny-count compare stuck at 1
+     - A watched flit is reserved after its first denial instead of at
+       ``OBS_THRESHOLD``, so a competitor is throttled too early.
+     - ``observer``, where lccw must take every entry freed below the
+       threshold.
+   * - Port 16, the due flag without its watch term
+     - After the observer is turned off two cycles before a due cycle, the
+       next flit is watched one round trip late and reserved late.
+     - ``observer``, off and on again at each of 22 offsets of a watch.
+   * - Switch 7, one shared-count compare
+     - A shared entry freed in a full queue is admitted one cycle later than
+       an escape entry freed the same way.
+     - ``protocol``, first admission after each kind of freed entry.
+   * - Switch 8 and 14, shared-room flags
+     - With two shared entries free beside a reservation, a competitor takes
+       the last one (8) or is refused the first one (14).
+     - ``protocol``, throttle cases with two entries freed.
+   * - Switch 18, ``req_reserved`` of gccw inverted
+     - A reserved gcw flit loses to a gccw flit that takes its own escape
+       entry in lccw.
+     - ``protocol``, reserved ties into lccw and lcw.
+   * - Switch 22, the class decode of lccw in the swap
+     - lccw does not swap a class-0 flit while the global queue still owes
+       class 3 its escape entries.
+     - ``protocol``, swaps beside free escape entries.
+   * - Switch 27, lcw's reserved class in the throttle
+     - A class-0 reservation of lcw into gccw is taken as class 1, which still
+       has escape entries, so a class-2 competitor takes the last shared
+       entry.
+     - ``protocol``, throttle case with the spare class one code away.
+   * - Switch 28, the reset of lccw's class-0 count
+     - After a reset with class-0 flits queued, freeing a class-0 entry frees
+       a shared entry instead of the escape entry.
+     - ``protocol``, reset with flits queued, then class 0 at three flits and
+       at two.
+
+The first hand-applied version of switch mutant 7 changed all five compares of
+the shared count, and the spaced offers of the last two entries caught it. The
+sign-off run of ``6bb6401`` showed that the draw changes only the compare
+against 65, which the first-admission case then caught.
+
+Three port mutants and one switch mutant remain. Port 0 and 14 change the
+majority vote of the stored class copies, which no pin reaches (DR-17). Port 1
+keeps the ``P_DEC`` valid bit through the first cycle of ``por_n``, which
+changes only whether that cycle counts as an inhibited cycle, and the interface
+specification leaves that case open. Switch 1 keeps one crossbar output
+register clocked in every cycle, which changes the switch's output only in
+cycles without a write. The last two stand in ``signoff/pending``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Runs 13, 14 (``0d1182d``)
+     - ``build/signoff/mut_port``, ``mut_switch`` (``6bb6401``)
+     - ``build/signoff/mut_port2``, ``mut_switch2`` (``08f1022``)
+   * - Port mutants caught
+     - 24 of 30
+     - 27 of 30
+     - 27 of 30
+   * - Port control draw
+     - 17 of 20
+     - 18 of 20
+     - 18 of 20
+   * - Switch mutants caught
+     - 22 of 30
+     - 28 of 30
+     - 29 of 30
+   * - Switch control draw
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+
+The top's bench check (``--only lock,design,bench``) passes on ``08f1022`` in
+``build/signoff/bench_top``, and so do its function checks as CI runs them
+(``--only lock,design,bench,coverage,mutants``, ``build/signoff/function_top``):
+100% of lines and branches, 28 of 30 mutants and 20 of 20 in control logic, as
+before. For its time, the same check ran on ``82ee4cd``
+in a separate checkout on the same machine (``build/signoff/bench_top_before``),
+while the flow of another level was running, so the build times are
+approximate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``82ee4cd``
+     - ``08f1022``
+   * - Bench check, build and twelve runs (s)
+     - 90.6
+     - 72.2
+   * - Twelve runs, ``rtl_simulation_s``
+     - 1.25
+     - 1.30
+   * - Verilated C++ (MB)
+     - 16.1
+     - 15.8
+   * - Cycles of the ``protocol`` and ``observer`` runs
+     - 8,032 and 2,862
+     - 12,999 and 4,801
+
+The bench's C++ shrank although it gained cases, because the throttle cases
+now run from one loop: Verilator inlines each call of a task that waits.

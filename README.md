@@ -35,8 +35,11 @@ with its reason: the queue's credit assertion waits for a first reset, and
 the top registers the configuration once more for each column of ports. The
 partition figures below come from the flow of commit `0d1182d` and the
 sign-off runs of those databases (`runs/second-route.rst`, `runs/signoff.csv`).
-`.ci/run` passed on commit `fb0aedc` in 13 minutes; the commits after it
-change documents only.
+`.ci/run` passed on commit `fb0aedc` in 13 minutes. The commits after it
+change documents only, apart from the bench cases for the partitions' mutants
+(`runs/mutant-tests.rst`). With them, the bench and mutant checks of both
+partitions and the top's function checks passed on commit `08f1022`, and
+`.ci/run` has not run since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,7 +59,7 @@ change documents only.
 | Clock tree | | switch 226 ps, 18 ps skew; port 224 ps, 85 ps skew (one far leaf) | sign-off runs 13, 14 |
 | Cells | about 112,000 placed | port 14,694 and switch 15,064 placed with taps (four ports and the switch 73,840); the top 19,442 with taps after its tree on provisional views | runs 12 to 14 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches, top bench | CI |
-| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 20 of 20; port 24 of 30, control passes; switch 22 of 30, control passes | CI, sign-off runs 13, 14 |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 20 of 20; port 27 of 30, 18 of 20; switch 29 of 30, 20 of 20 | function runs of `08f1022` (`runs/mutant-tests.rst`) |
 
 ## What is closed and what is open
 
@@ -88,11 +91,13 @@ Open, and listed in signoff/pending:
 - The port's static IR drop is 0.99% against 0.5%, one leaf of its write
   tree is 31 um from its cluster (126 ps of clock slew), and 29 of the
   switch's pins exceed the slew limit by 4 ps.
-- Mutants: 24 (port) and 22 (switch) of 30 against 26.
 - Starting utilization below target at both partitions, and a strip of
   2.0:1 instead of about 6:1.
 - The top's scan chains differ by 15% in length.
 - The stored class copies (DR-17) cannot be reached from the top-level pins.
+- Two mutants change nothing at the pins that the specification defines: a
+  switch output register clocked in every cycle, and a `P_DEC` valid bit
+  held through the first cycle of `por_n`.
 
 ## Using it
 
