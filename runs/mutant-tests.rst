@@ -79,7 +79,7 @@ Survivors and their cases
 
 The first hand-applied version of switch mutant 7 changed all five compares of
 the shared count, and the spaced offers of the last two entries caught it. The
-sign-off run of ``6bb6401`` showed that the draw changes only the compare
+sign-off run of ``b91965a`` showed that the draw changes only the compare
 against 65, which the first-admission case then caught.
 
 Three port mutants and one switch mutant remain. Port 0 and 14 change the
@@ -98,8 +98,8 @@ Results
 
    * - Figure
      - Runs 13, 14 (``0d1182d``)
-     - ``build/signoff/mut_port``, ``mut_switch`` (``6bb6401``)
-     - ``build/signoff/mut_port2``, ``mut_switch2`` (``08f1022``)
+     - ``build/signoff/mut_port``, ``mut_switch`` (``b91965a``)
+     - ``build/signoff/mut_port2``, ``mut_switch2`` (``a6b8445``)
    * - Port mutants caught
      - 24 of 30
      - 27 of 30
@@ -117,7 +117,7 @@ Results
      - 20 of 20
      - 20 of 20
 
-The top's bench check (``--only lock,design,bench``) passes on ``08f1022`` in
+The top's bench check (``--only lock,design,bench``) passes on ``a6b8445`` in
 ``build/signoff/bench_top``, and so do its function checks as CI runs them
 (``--only lock,design,bench,coverage,mutants``, ``build/signoff/function_top``):
 100% of lines and branches, 28 of 30 mutants and 20 of 20 in control logic, as
@@ -131,7 +131,7 @@ approximate.
 
    * - Figure
      - ``82ee4cd``
-     - ``08f1022``
+     - ``a6b8445``
    * - Bench check, build and twelve runs (s)
      - 90.6
      - 72.2

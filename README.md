@@ -38,7 +38,7 @@ sign-off runs of those databases (`runs/second-route.rst`, `runs/signoff.csv`).
 `.ci/run` passed on commit `fb0aedc` in 13 minutes. The commits after it
 change documents only, apart from the bench cases for the partitions' mutants
 (`runs/mutant-tests.rst`). With them, the bench and mutant checks of both
-partitions and the top's function checks passed on commit `08f1022`, and
+partitions and the top's function checks passed on commit `a6b8445`, and
 `.ci/run` has not run since.
 
 | Target | Specification | Measured | Run |
@@ -59,7 +59,7 @@ partitions and the top's function checks passed on commit `08f1022`, and
 | Clock tree | | switch 226 ps, 18 ps skew; port 224 ps, 85 ps skew (one far leaf) | sign-off runs 13, 14 |
 | Cells | about 112,000 placed | port 14,694 and switch 15,064 placed with taps (four ports and the switch 73,840); the top 19,442 with taps after its tree on provisional views | runs 12 to 14 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches, top bench | CI |
-| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 20 of 20; port 27 of 30, 18 of 20; switch 29 of 30, 20 of 20 | function runs of `08f1022` (`runs/mutant-tests.rst`) |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 20 of 20; port 27 of 30, 18 of 20; switch 29 of 30, 20 of 20 | function runs of `a6b8445` (`runs/mutant-tests.rst`) |
 
 ## What is closed and what is open
 
