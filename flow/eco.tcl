@@ -126,25 +126,99 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # Take off any wire still left on the nets of the added, resized and moved
 # cells. The incremental global route took all of them off itself on both
 # partitions.
-set destroyed 0
-dict for {name signature} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
-  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+proc take_wires_off {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr destroyed
+      incr count
     }
   }
+  return $count
+}
+
+set block [ord::get_db_block]
+set changed_insts {}
+dict for {name signature} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
+  lappend changed_insts [$block findInst $name]
+}
+set destroyed 0
+foreach inst $changed_insts {
+  incr destroyed [take_wires_off $inst]
 }
 log_step "took the wires off $destroyed nets"
+
+# Take the wires off the cells beside the changed ones too, where the level
+# asks for it (eco_neighbour_reach, in um). On the top, a pin of an untouched
+# register beside the repair's cells lost its last access point, and the
+# router stopped with DRT-1231 in its third round.
+proc take_neighbour_wires_off {insts reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set count 0
+  set done [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+      if {![dict exists $rows $y]} continue
+      foreach other [dict get $rows $y] {
+        if {[dict exists $done $other]} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+        dict set done $other 1
+        incr count [take_wires_off $other]
+      }
+    }
+  }
+  return $count
+}
+if {[info exists eco_neighbour_reach]} {
+  log_step "took the wires off [take_neighbour_wires_off $changed_insts $eco_neighbour_reach] nets beside the changed cells"
+}
 fill_rows
 check_placement -verbose
 global_connect
-log_step "detailed route"
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route in detail. If a pin has lost its access points (DRT-1231), take the
+# wires off its cell and the cells beside it, and route again.
+proc route_eco {attempts} {
+  global report_dir build_dir
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    log_step "detailed route, attempt $attempt"
+    if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $attempt == $attempts} {
+      error $message
+    }
+    set file [open $build_dir/eco.log]
+    set text [read $file]
+    close $file
+    set insts {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, whose cell is not in the design"
+      }
+      lappend insts $inst
+    }
+    if {[llength $insts] == 0} {
+      error "DRT-1231 without a pin in $build_dir/eco.log"
+    }
+    log_step "[llength $insts] pins without access: took the wires off [take_neighbour_wires_off $insts 2.0] nets"
+  }
+}
+route_eco 3
 log_step "detailed route left [detailed_route_num_drvs] violations"
 
 # Save, then extract and report. Extraction reorders the wires in the

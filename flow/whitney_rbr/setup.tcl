@@ -28,6 +28,10 @@ foreach corner {slow typical fast} {
 # followed it, hold stood at -47.3 ps against -34.4 ps before the repair.
 set grt_hold_repair 0
 
+# Route the cells beside the ECO's changes again, so that no pin of theirs
+# is left without an access point
+set eco_neighbour_reach 1.0
+
 # Placement and scan, with the partitions' chain lengths for the report
 set place_density 0.65
 
