@@ -32,10 +32,10 @@ gds = "build/rbr_switch/final.gds"
 lib = { slow = "build/rbr_switch/rbr_switch_slow.lib", typical = "build/rbr_switch/rbr_switch_typical.lib", fast = "build/rbr_switch/rbr_switch_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow stitches the scan chains by location after global placement, and scan_en is held low in functional operation"
+reason = "the flow stitches the scan chains by location after global placement, which also rewires the partitions' scan_in pins into the top's chains; scan_en is held low in functional operation, where those pins feed only the partitions' SI pins"
 
 [[allow]]
 what = "unread_input"
