@@ -211,12 +211,56 @@ placed instance, taps included. A record of each run is beside this table.
      - second route
    * - 18
      - ``whitney_rbr``
-     - detailed route on the routed partitions' views, running
+     - detailed route on the routed partitions' views, stopped
      - −81.5 at global route after repair (−130.7 before)
      - −22,216.6
      - −47.3
      - 0
-     - 245 after round 8, running
+     - 244 after round 12, stopped
      - 
      - 
      - second route
+   * - 19
+     - ``rbr_port``
+     - ECO from a separate extraction, GDS, sign-off run
+     - +1.4 (sign-off)
+     - 0.0
+     - −11.1 (sign-off)
+     - 0
+     - 0
+     - 14,697
+     - 1,871 cells
+     - third route
+   * - 20
+     - ``rbr_switch``
+     - ECO from a separate extraction, GDS, sign-off run
+     - +8.2 (sign-off)
+     - 0.0
+     - −10.0 (sign-off)
+     - 0
+     - 0
+     - 15,061
+     - 1,542 cells
+     - third route
+   * - 21
+     - ``whitney_rbr``
+     - straps cut at the partition edges, detailed route on the old views (scratch)
+     - −63.7 at global route after repair
+     - −9,970.1
+     - −42.7
+     - 0
+     - 0 after round 7
+     - 
+     - 
+     - third route
+   * - 22
+     - ``whitney_rbr``
+     - detailed route, ECO, GDS, sign-off run on the views of runs 19 and 20
+     - −148.4 (sign-off), −53.2 before the ECO
+     - −18,240
+     - −3.9 (sign-off)
+     - 0
+     - 0 after round 6
+     - 20,187
+     - 2,546 cells (top level)
+     - third route

@@ -3,31 +3,47 @@ rbr_port,bench_port_payload_gbps,272
 rbr_port,bench_through_latency_cycles,3
 rbr_port,bench_transfer_flits_per_cycle,4
 rbr_port,bench_transfer_latency_cycles,10
-rbr_port,cell_area_um2,1871.11
+rbr_port,cell_area_um2,1870.96
 rbr_port,core_area_um2,6011.98
 rbr_port,die_area_um2,6215.62
 rbr_port,excepted_endpoints,0
 rbr_port,exceptions,2
-rbr_port,hold_slack_ns,-0.004739
+rbr_port,hold_slack_ns,-0.011126
 rbr_port,period_ns,0.941
-rbr_port,power_mw,60.7791
-rbr_port,setup_slack_ns,-0.022407
+rbr_port,power_mw,60.78
+rbr_port,setup_slack_ns,0.001402
 rbr_port,synth_cells,6397
 rbr_port,timed_endpoints,11586
-rbr_port,wire_length_um,128708
+rbr_port,wire_length_um,128738
 rbr_switch,bench_port_payload_gbps,272
 rbr_switch,bench_through_latency_cycles,3
 rbr_switch,bench_transfer_flits_per_cycle,4
 rbr_switch,bench_transfer_latency_cycles,10
-rbr_switch,cell_area_um2,1541.94
+rbr_switch,cell_area_um2,1541.72
 rbr_switch,core_area_um2,4688.39
 rbr_switch,die_area_um2,4924.97
 rbr_switch,excepted_endpoints,0
 rbr_switch,exceptions,2
-rbr_switch,hold_slack_ns,0.001895
+rbr_switch,hold_slack_ns,-0.009962
 rbr_switch,period_ns,0.941
-rbr_switch,power_mw,10.9997
-rbr_switch,setup_slack_ns,-0.008334
+rbr_switch,power_mw,11.0015
+rbr_switch,setup_slack_ns,0.008195
 rbr_switch,synth_cells,7722
 rbr_switch,timed_endpoints,7988
-rbr_switch,wire_length_um,159255
+rbr_switch,wire_length_um,159267
+whitney_rbr,bench_port_payload_gbps,272
+whitney_rbr,bench_through_latency_cycles,3
+whitney_rbr,bench_transfer_flits_per_cycle,4
+whitney_rbr,bench_transfer_latency_cycles,10
+whitney_rbr,cell_area_um2,2546.43
+whitney_rbr,core_area_um2,45250.4
+whitney_rbr,die_area_um2,45805.6
+whitney_rbr,excepted_endpoints,0
+whitney_rbr,exceptions,2
+whitney_rbr,hold_slack_ns,-0.003894
+whitney_rbr,period_ns,0.941
+whitney_rbr,power_mw,265.975
+whitney_rbr,setup_slack_ns,-0.14836
+whitney_rbr,synth_cells,12669
+whitney_rbr,timed_endpoints,21032
+whitney_rbr,wire_length_um,326677

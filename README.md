@@ -11,93 +11,92 @@ flits per cycle between the rings. The top level holds the eject stations, the
 injection-guarantee wires and an AHB-Lite register block with 40 event
 counters.
 
-![Routed ring port](doc/images/rbr_port_routed.png)
+![Routed top](doc/images/whitney_rbr_routed.png)
 
-The routed ring port (run 13, image from `flow/image.tcl` by `make
-gds-rbr_port`): 104.6 x 59.4 um, the five SRAMs along the south edge with
-their pin edges paired across shared channels, the ring input on the west
-edge, the switch interface on the east edge, the ring output at the north
-edge's east end and the control pins at the middle of the south edge. The
-top is not routed yet.
+The routed top (run 22, image from `flow/image.tcl` by `make gds-whitney_rbr`):
+301.5 x 151.9 um, the four ports as abstracts in two rows with the transfer
+switch between them, the north band with the register block and its counters
+under the AHB-Lite pins, the eject stations in the two station channels, and
+the local ring inputs rising through the end margins of the south row. The
+routed ring port is in doc/images/rbr_port_routed.png.
 
 ## Status
 
-Second pass, cut while the top was in detailed routing: both
-partitions are routed, repaired by the post-route ECO stage, streamed to GDS
-and run through the whole sign-off command, which returns SIGNOFF OPEN for
-each (every miss is listed in `signoff/pending`). The top has been
-synthesized with the retimed configuration, placed, its clock tree built and
-globally routed on the routed partitions' views, and was in detailed routing
-when this landing was cut (245 violations after eight rounds, all in the
-station channels); it has no final database, GDS or sign-off run yet. **Nothing is signed off.** The RTL is frozen at
-commit `8cb12af` (doc/plan.rst, RTL freeze), with two changes since, each
-with its reason: the queue's credit assertion waits for a first reset, and
-the top registers the configuration once more for each column of ports. The
-partition figures below come from the flow of commit `0d1182d` and the
-sign-off runs of those databases (`runs/second-route.rst`, `runs/signoff.csv`).
-`.ci/run` passed on commit `fb0aedc` in 13 minutes. The commits after it
-change documents only, apart from the bench cases for the partitions' mutants
-(`runs/mutant-tests.rst`). With them, the bench and mutant checks of both
-partitions and the top's function checks passed on commit `a6b8445`, and
-`.ci/run` has not run since.
+Third pass: every level is routed, repaired by the post-route ECO stage,
+extracted and streamed to GDS, the top assembled with the partitions' GDS,
+and the sign-off command has run in full on every level. **Nothing is signed
+off.** The partitions end SIGNOFF OPEN (runs 19 and 20); the top's run 22
+ends SIGNOFF FAIL, because eight of its failing checks had no pending row
+when it ran: two of them (equiv and rtl, the partitions' rewired scan inputs)
+pass since with a corrected configuration in a run of those two checks, and
+the other six are now listed. Every miss is listed in `signoff/pending`. The RTL is
+frozen at commit `8cb12af` (doc/plan.rst, RTL freeze), with two changes since,
+each with its reason: the queue's credit assertion waits for a first reset,
+and the top registers the configuration once more for each column of ports.
+The figures below come from the flow of commit `efe2cc4` and the sign-off
+runs of those databases (`runs/third-route.rst`, `runs/signoff.csv`).
+`.ci/run` passed on commit `efe2cc4` in 11 minutes; the commits after it
+change documents, pending rows, the recorded figures and the top's sign-off
+configuration.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | switch: setup −8.3 ps (3 scan-input paths), hold +1.9 ps; port: setup −22.4 ps (2 scan-input paths), hold −4.7 ps (4 static inputs); top −81.5 ps at global route after repair (hold −47.3 ps) | sign-off runs 13, 14; run 18 |
-| Clock, shift | 10 ns | switch: setup +4.82 ns, hold +1.9 ps; port: setup +4.88 ns, hold −4.7 ps | sign-off runs 13, 14 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup +1.4 ps, hold −11.1 ps (5 input paths); switch: setup +8.2 ps, hold −10.0 ps (2 paths from rst_n); top: setup −148.4 ps (into the event counters), hold −3.9 ps | sign-off runs 19, 20, 22 |
+| Clock, shift | 10 ns | every level meets setup; hold as in func | sign-off runs 19, 20, 22 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
 | Through latency | at most 4 cycles | 3 | bench `latency` |
 | Transfer latency | at most 13 cycles | 10 | bench `latency` |
 | Starting utilization | port 54%, switch 50% | port 26.3%, switch 22.3% at synthesis (30.8%, 28.9% as placed) | floorplan check |
-| Die outline | stated at RTL freeze | 301.464 x 151.944 um, 45,806 um2 | run 18 |
+| Die outline | stated at RTL freeze | 301.464 x 151.944 um, 45,806 um2 | run 22 |
 | Plain channels | at most 12 um | only the south-edge slivers (1.06 and 0.96 um); station channels have rows | floorplan check, run 12 |
-| Layers | partitions M1–M6, top to M7, M8–M9 power | partitions routed on M2–M6 | sign-off runs 13, 14 |
-| SLVT share | at most 25% every level | port 6.3%, switch 6.9% (routed), top 3.2% (placed, run 12) | floorplan check |
-| Static IR drop | 0.5% per partition, 1.5% top | switch 0.28%; port 0.99% | sign-off runs 13, 14 |
-| Power | | switch 11.0 mW, port 60.8 mW | sign-off runs 13, 14 |
-| Clock tree | | switch 226 ps, 18 ps skew; port 224 ps, 85 ps skew (one far leaf) | sign-off runs 13, 14 |
-| Cells | about 112,000 placed | port 14,694 and switch 15,064 placed with taps (four ports and the switch 73,840); the top 19,442 with taps after its tree on provisional views | runs 12 to 14 |
+| Layers | partitions M1–M6, top to M7, M8–M9 power | partitions routed on M2–M6, the top on M2–M7 | sign-off runs 19, 20, 22 |
+| SLVT share | at most 25% every level | port 6.3%, switch 6.9%, top 11.5% (routed) | floorplan check |
+| Static IR drop | 0.5% per partition, 1.5% top | switch 0.28%; port 0.99%; top 6.68% on VSS (VDD not judged, 10 bump shapes off their straps) | sign-off runs 19, 20, 22 |
+| Power | | switch 11.0 mW, port 60.8 mW; top 266.0 mW with the ports and switch at their own figures | sign-off runs 19, 20, 22 |
+| Clock tree | | switch 226 ps, 18 ps skew; port 225 ps, 84 ps skew (one far leaf); boundary registers of the assembled design from 317 to 494 ps at SS | sign-off runs 19, 20; clock report of run 22 |
+| Cells | about 112,000 placed | port 14,697, switch 15,061 and top 20,187 placed with taps, 94,036 in the assembled design | run 22 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches, top bench | CI |
-| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 20 of 20; port 27 of 30, 18 of 20; switch 29 of 30, 20 of 20 | function runs of `a6b8445` (`runs/mutant-tests.rst`) |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 20 of 20; port 27 of 30, 18 of 20; switch 29 of 30, 20 of 20 | CI, sign-off runs 19, 20 |
 
 ## What is closed and what is open
 
 Closed in this landing:
 
-- Both partitions through detailed routing with no router violation, a
-  post-route timing ECO stage (`flow/eco.tcl`), extraction, GDS and their
-  abstracts and timing views; DRC, LVS, routing, grid, equivalence,
-  crossings, gate-level simulation, coverage and constraints pass in the
-  sign-off command for both, and clocks, IR drop and power for the switch.
-- Global routing of the top without overflow, with 50 rip-up rounds, on the
-  routed partitions' views.
-- The shift simulation passes all eight top chains (1,678 to 1,915 flops) on
-  the routed partitions' netlists with the placed top.
-- The register tree's root is balanced against the gated branches and the
-  partitions after the tree is built.
-- The configuration is retimed for each column of ports, with the copies
-  and the inhibit registers fixed beside their ports.
-- The clock report of the partition boundaries (`make clock-report`), seen
-  to fail on a cut clock, run on the routed partitions with the placed top.
+- The top through detailed routing without a violation, its ECO, extraction
+  and a GDS assembled with the partitions' GDS (run 22). Cutting the top's
+  M6 straps 1 um short of the partitions' edges cleared the 244 violations
+  that stalled run 18 in the station channels.
+- The ECO stage reads a separate extraction and keeps the wires that the
+  repair leaves alone; the partitions' ECO routes took 14 and 19 minutes.
+- Setup at the slow corner passes on both partitions, the switch's slew
+  misses and both partitions' mutant shortfalls are gone.
+- The sign-off command has run in full on all three levels.
+- The scan shift passes all eight top chains (13,907 flops) on the routed
+  netlists of every level, and the clock report and flat timing have run on
+  the routed design.
 
 Open, and listed in signoff/pending:
 
-- The top has no final database, GDS or sign-off run yet, and flat timing,
-  the scan shift and the clock report have not run on a routed top.
-- The partitions miss setup on a few scan-input paths, where the ECO's hold
-  mend spends more setup slack than it checks for, and the port misses hold
-  by 5 ps on static inputs whose budget leaves no window for a buffer.
-- The port's static IR drop is 0.99% against 0.5%, one leaf of its write
-  tree is 31 um from its cluster (126 ps of clock slew), and 29 of the
-  switch's pins exceed the slew limit by 4 ps.
+- The top misses setup by 148 ps into the event counters, where the ECO's
+  hold buffers serve as the only repeaters on a 95 um path, and its clocks
+  (76 ps of port skew at the counters), slew (72 pins, the wire to the
+  middle channel) and IR drop (6.68%) fail. Its VDD bump row lies beyond the
+  M9 straps, and DRC finds 150 M4 width markers near the control pins of
+  one north port. The full sign-off run predates the fix of its scan
+  configuration, so it ended SIGNOFF FAIL.
+- Flat timing fails: −106.8 ps of setup in func and hold misses of up to
+  18.8 ps, with the ring inputs of two ports outside their hold budgets.
+- Hold misses of 10 to 11 ps on the partitions' inputs with a 763 ps budget
+  and a minimum of 0 (scan_in, rst_n, role_global, the straps), where no
+  buffer fits the window; the budgets need a minimum input delay.
+- The port's static IR drop is 0.99% against 0.5%, and one leaf of its write
+  tree is 31 um from its cluster (125 ps of clock slew).
 - Starting utilization below target at both partitions, and a strip of
   2.0:1 instead of about 6:1.
-- The top's scan chains differ by 15% in length.
-- The stored class copies (DR-17) cannot be reached from the top-level pins.
-- Two mutants change nothing at the pins that the specification defines: a
-  switch output register clocked in every cycle, and a `P_DEC` valid bit
-  held through the first cycle of `por_n`.
+- The top's scan chains differ by 14% in length.
+- The stored class copies (DR-17) cannot be reached from the top-level pins,
+  and two mutants change nothing at the pins that the specification defines.
 
 ## Using it
 
