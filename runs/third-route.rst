@@ -181,7 +181,10 @@ new and resized cells. The stage now takes the wires off every cell within
 on DRT-1231 takes the wires off the cells around the named pin and routes
 again. Because only the ECO reads that setting, the top's earlier stages
 were marked up to date by hand after it was added to the top's setup, and
-were not rerun.
+were not rerun. The partitions' stages were marked so too after changes that
+do not act on them: their global routing after the top's hold-repair
+setting, and their ECO after its retry on DRT-1231 and a comment, which
+their runs 19 and 20 did not need.
 
 The second attempt routed without a violation in 82 minutes (13,603, 2,455,
 1,819, 389, 143, 96, 75, 36, 34, 17, 12, 10, 2, 2, 0), far longer than the
