@@ -35,8 +35,8 @@ each with its reason: the queue's credit assertion waits for a first reset,
 and the top registers the configuration once more for each column of ports.
 The figures below come from the flow of commit `efe2cc4` and the sign-off
 runs of those databases (`runs/third-route.rst`, `runs/signoff.csv`).
-`.ci/run` passed on commit `d3cc646` in 16 minutes; the commits after it
-change documents, one pending row and the recorded figures. A `make
+`.ci/run` passed on commit `2c4c69c` in 13 minutes; the commit after it
+changes this paragraph only. A `make
 signoff` from an empty build folder has not been run in one go: the stages
 were rebuilt by `make` one level at a time as their inputs changed.
 
