@@ -8,6 +8,9 @@ import traceback
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from block_database import Unusable, read_block, say  # noqa: E402
+
 LEVELS = {"rbr_port", "rbr_switch", "whitney_rbr"}
 SRAM_MASTER = re.compile(r"^fakeregfile_")
 PARTITION_MASTERS = {"rbr_port", "rbr_switch"}
@@ -41,25 +44,6 @@ RULES = [
     ("repair", r"^(input|output|place|wire|split|rebuffer|load_slew|max_length|clone)\d*$", BUFFER_MASTER, {"CORE"}),
     ("logic", r"^(_\d+_|.+\.cell_\d+)$", r"_ASAP7_75t_(SL|L|R)$", {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}),
 ]
-
-
-def say(text):
-    print(text, flush=True)
-
-
-class Unusable(Exception):
-    """An input that the report needs is missing or unreadable."""
-
-
-def read_block(path):
-    if not os.path.isfile(path):
-        raise Unusable(f"no database {path}")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise Unusable(f"{path} holds no block")
-    return chip.getBlock()
 
 
 def classify(inst):

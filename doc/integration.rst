@@ -1,0 +1,1055 @@
+Whitney-RBR integration guide
+=============================
+
+Whitney-RBR joins one local ring of eight cores to the global ring of the
+64-core processor. Each local ring has two bridges, so the chip holds sixteen
+instances of the block ``whitney_rbr``, built in ASAP7 for 1.0625 GHz
+(941 ps). Inside the block, four ring ports pass, eject and inject 284-bit
+flits on the four ring directions, a transfer switch moves flits between the
+rings, and the top level holds the eject stations, the injection-guarantee
+registers and an AHB-Lite register block.
+
+Nothing in the block is signed off yet. The partitions have been laid out
+again at their starting utilizations, and the top is placed on them but does
+not yet route (run 27). Where a figure in this guide comes from the earlier
+floorplan, the text says so, and where the current layout has not been
+measured, it says that instead. Run numbers are those of the project's runs
+table.
+
+Placing the block
+-----------------
+
+The block is a strip between a core tile to the north and the L3 slice to the
+south (Whitney-RBR implementation plan, Floorplan). Place each instance in
+R0 with its north edge toward the core tile. The floorplan, the pin sides and
+the budgets in this guide are given for R0 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 278.232 x 132.774 um (36,942 um2), origin at the south-west corner
+   * - Die-area goal
+     - 37,000 um2
+   * - Signal routing
+     - M1 to M7
+   * - Power
+     - M8 and M9 carry only power, and the supply pads lie on M9
+   * - Pin shapes
+     - 0.24 um deep from the edge, 0.018 um wide on M3, 0.024 um on M4 and
+       M5, and 0.032 um on M6 and M7
+
+The pins lie on the block's routing tracks, whose offsets from the block's
+origin are below. Choose the origin of each instance so that the pins stay
+on the chip's tracks, and so that the chip's bumps fall on the block's
+supply pads (see `Power`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pins on
+     - Track offset (um)
+     - Track pitch (um)
+   * - M3
+     - north and south edges, in x
+     - 0.009
+     - 0.036
+   * - M4
+     - east and west edges, in y
+     - 0.012
+     - 0.048
+   * - M5
+     - north and south edges, in x
+     - 0.012
+     - 0.048
+   * - M6
+     - east and west edges, in y
+     - 0.020
+     - 0.064
+   * - M7
+     - north and south edges, in x
+     - 0.016
+     - 0.064
+
+The block places its five partitions as follows (floorplan of run 27). The
+five SRAMs of a port stand in one line along the port's edge away from the
+middle channel, and the north band above the ports, 25.488 um tall, carries
+the global return paths and the register block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Partition
+     - Orientation
+     - Lower-left corner (um)
+     - Size (um)
+   * - ``u_port_gcw``
+     - ``rbr_port``
+     - R0
+     - 15.024, 56.256
+     - 92.016 x 51.030
+   * - ``u_port_gccw``
+     - ``rbr_port``
+     - MY
+     - 171.192, 56.256
+     - 92.016 x 51.030
+   * - ``u_port_lcw``
+     - ``rbr_port``
+     - MX
+     - 15.024, 1.170
+     - 92.016 x 51.030
+   * - ``u_port_lccw``
+     - ``rbr_port``
+     - R180
+     - 171.192, 1.170
+     - 92.016 x 51.030
+   * - ``u_switch``
+     - ``rbr_switch``
+     - R0
+     - 117.072, 21.312
+     - 44.064 x 66.150
+
+The sixteen instances
+~~~~~~~~~~~~~~~~~~~~~
+
+Each instance learns its place in the rings from two straps, which you tie at
+the chip level. ``strap_ring_id`` is the number *r* of its local ring, and
+``strap_side`` is 0 for bridge 0 of that ring and 1 for bridge 1. The bridge
+then sits at global position 2\ *r* + ``strap_side`` and at local position
+5 x ``strap_side`` (Whitney-RBR interface specification, Ring positions and
+routing). Software reads the straps back from ``STRAPS`` at 0x004, and ``ID``
+at 0x000 reads 0x5242_0104 in all of them, for ``N_CLASSES`` 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global position
+     - Local ring
+     - ``strap_ring_id``
+     - ``strap_side``
+     - Local position
+     - ``STRAPS`` reads
+   * - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0x0
+   * - 1
+     - 0
+     - 0
+     - 1
+     - 5
+     - 0x8
+   * - 2
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0x1
+   * - 3
+     - 1
+     - 1
+     - 1
+     - 5
+     - 0x9
+   * - 4
+     - 2
+     - 2
+     - 0
+     - 0
+     - 0x2
+   * - 5
+     - 2
+     - 2
+     - 1
+     - 5
+     - 0xA
+   * - 6
+     - 3
+     - 3
+     - 0
+     - 0
+     - 0x3
+   * - 7
+     - 3
+     - 3
+     - 1
+     - 5
+     - 0xB
+   * - 8
+     - 4
+     - 4
+     - 0
+     - 0
+     - 0x4
+   * - 9
+     - 4
+     - 4
+     - 1
+     - 5
+     - 0xC
+   * - 10
+     - 5
+     - 5
+     - 0
+     - 0
+     - 0x5
+   * - 11
+     - 5
+     - 5
+     - 1
+     - 5
+     - 0xD
+   * - 12
+     - 6
+     - 6
+     - 0
+     - 0
+     - 0x6
+   * - 13
+     - 6
+     - 6
+     - 1
+     - 5
+     - 0xE
+   * - 14
+     - 7
+     - 7
+     - 0
+     - 0
+     - 0x7
+   * - 15
+     - 7
+     - 7
+     - 1
+     - 5
+     - 0xF
+
+The straps are copied into registers at each clock edge, once in the
+register block and once more in each port, and the copies have no reset.
+Tie them, and leave them unchanged while the bridge runs.
+
+Both rings run clockwise from position *k* to *k* + 1, and global positions
+count modulo 16. The bridge at global position *g* drives ``gcw_in_*`` of
+position *g* + 1 from ``gcw_out_*`` and ``gccw_in_*`` of position *g* − 1
+from ``gccw_out_*``. A local ring has ten stops, in clockwise order bridge 0,
+nodes 0 to 3, bridge 1 and nodes 4 to 7, and the local ring pins connect as
+below. A ring input has no backpressure, and a valid flit on it is always
+taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Bridge 0 of a local ring
+     - Bridge 1 of a local ring
+   * - ``lcw_out_*``, to
+     - node 0
+     - node 4
+   * - ``lcw_in_*``, from
+     - node 7
+     - node 3
+   * - ``lccw_out_*``, to
+     - node 7
+     - node 3
+   * - ``lccw_in_*``, from
+     - node 0
+     - node 4
+
+Pins
+----
+
+The pin-order files ``doc/pins/whitney_rbr.csv``, ``doc/pins/rbr_port.csv``
+and ``doc/pins/rbr_switch.csv`` list the signal pins of each level with their
+edge, layer, centre and offset along the edge, sorted by edge and offset.
+``make pin-orders`` writes them from the routed databases with
+``scripts/pin_order.py``, and fails on a pin without a placed shape or with a
+shape off the die edge. The floorplan fixes the pins. The committed files
+were written from the floorplan databases of the port (run 26) and the top
+(run 27) and from the switch's final database (run 29), with ``make
+pin-orders PIN_STAGE_rbr_port=2_floorplan PIN_STAGE_whitney_rbr=2_floorplan``.
+The first line of each file names its database and stage. Offsets run from
+the west end of the north and south edges and from the south end of the east
+and west edges. Supply pins are not listed.
+
+Pins of the block
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Edge
+     - Layers
+     - Offset (um)
+     - Order along the edge
+   * - AHB-Lite and ``irq``
+     - in, out
+     - north
+     - M7, some M5
+     - 44.368 to 77.580
+     - ``ahb_hsel``, ``ahb_haddr[0]`` to ``[11]``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata[0]`` to ``[31]``,
+       ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hrdata[0]`` to ``[31]``,
+       ``ahb_hresp``, ``irq``, from west to east
+   * - ``clk``
+     - in
+     - north
+     - M5
+     - 139.116
+     - Middle of the edge
+   * - Coordinator, reset, straps and scan
+     - in, out
+     - north
+     - M7, some M5
+     - 211.280 to 222.972
+     - ``ig_req[0]`` to ``[3]``, ``ig_inhibit[0]`` to ``[3]``, ``rst_n``,
+       ``por_n``, ``strap_ring_id[0]`` to ``[2]``, ``strap_side``,
+       ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``,
+       from west to east
+   * - ``gcw_in_valid``, ``gcw_in_flit``
+     - in
+     - west
+     - M4, M6
+     - 56.556 to 78.156
+     - Valid lowest, then bits 0 to 283 upward
+   * - ``gccw_out_flit``, ``gccw_out_valid``
+     - out
+     - west
+     - M4, M6
+     - 108.300 to 131.732
+     - Bit 283 lowest, bits downward to 0, valid highest
+   * - ``gccw_in_valid``, ``gccw_in_flit``
+     - in
+     - east
+     - M4, M6
+     - 56.556 to 78.156
+     - Valid lowest, then bits 0 to 283 upward
+   * - ``gcw_out_flit``, ``gcw_out_valid``
+     - out
+     - east
+     - M4, M6
+     - 108.300 to 131.732
+     - Bit 283 lowest, bits downward to 0, valid highest
+   * - ``lcw_in_valid``, ``lcw_in_flit``
+     - in
+     - south
+     - M3, M5, M7
+     - 0.621 to 14.373
+     - Valid westmost, then bits 0 to 283 eastward
+   * - ``lcw_out_valid``, ``lcw_out_flit``
+     - out
+     - south
+     - M5
+     - 79.404 to 106.668
+     - Valid westmost, then bits 0 to 283 eastward, 0.096 um apart
+   * - ``lccw_out_flit``, ``lccw_out_valid``
+     - out
+     - south
+     - M5
+     - 171.564 to 198.828
+     - Bit 283 westmost, bits to 0 eastward, valid eastmost, 0.096 um apart
+   * - ``lccw_in_flit``, ``lccw_in_valid``
+     - in
+     - south
+     - M3, M5, M7
+     - 263.817 to 277.569
+     - Bit 283 westmost, bits to 0 eastward, valid eastmost
+
+The global ring inputs face the ring inputs of the north ports, and the
+global ring outputs leave in the north band, where the return paths run. The
+local ring outputs lie under their ports, and the local ring inputs in the
+end margins of the south row.
+
+The top's constraints budget the block's pins as below. The delays count
+from the mean clock arrival at the block's registers (see `Clock`_), with a
+``BUFx2`` driving each input and 10 fF on each output. The minimum delay of
+each pin is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Mode
+     - Input delay, maximum (ps)
+     - Output delay, maximum (ps)
+   * - ``gcw_*``, ``gccw_*``
+     - functional, 941 ps
+     - 500
+     - 500
+   * - ``lcw_*``, ``lccw_*``
+     - functional
+     - 375
+     - 375
+   * - ``ig_inhibit``, ``ig_req``
+     - functional
+     - 425
+     - 425
+   * - ``ahb_*``
+     - functional
+     - 470
+     - 470
+   * - ``rst_n``, ``por_n``, straps, ``scan_en``, ``scan_in``, ``irq``,
+       ``scan_out``
+     - functional
+     - 470
+     - 470
+   * - All pins
+     - shift, 10 ns
+     - 4,000
+     - 4,000
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The partitions' pins lie inside the block and are listed for reading its
+layout and views. The port's sides are given in R0. Each switch pin sits at
+the height and on the layer of the port pin that it faces across a station
+channel, and the two orders mirror each other.
+
+``rbr_port`` (92.016 x 51.030 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Side
+     - Layers
+     - Offset (um)
+     - Order
+   * - ``ring_in_valid``, ``ring_in_flit``
+     - in
+     - west
+     - M4, M6
+     - 0.300 to 21.900
+     - Valid lowest, then bits 0 to 283 upward
+   * - ``ring_out_valid``, ``ring_out_flit``
+     - out
+     - north
+     - M5
+     - 64.380 to 91.644
+     - Valid westmost, then bits 0 to 283 eastward, 0.096 um apart
+   * - Request, reservation and grant
+     - out, in
+     - east
+     - M4, M6
+     - 0.300 to 0.852
+     - ``req_eject``, ``req_pref_ccw``, ``req_reserved``,
+       ``req_head_ready``, ``rsv_active``, ``rsv_pref_ccw``,
+       ``req_class[0]``, ``req_class[1]``, ``rsv_class[0]``,
+       ``rsv_class[1]``, ``gnt_swap``, ``gnt_eject``, upward
+   * - ``clk``
+     - in
+     - east
+     - M4
+     - 0.924
+     -
+   * - ``deq_valid``, ``deq_class``
+     - out
+     - east
+     - M4
+     - 0.972 to 1.068
+     - ``deq_valid``, ``deq_class[0]``, ``deq_class[1]``
+   * - ``wr_valid``
+     - in
+     - east
+     - M4
+     - 1.164
+     -
+   * - ``ej_class``, ``wr_class``
+     - out, in
+     - east
+     - M4, M6
+     - 1.236 to 1.364
+     - ``ej_class[0]``, ``wr_class[0]``, ``ej_class[1]``, ``wr_class[1]``
+   * - ``ej_flit``, ``wr_flit``
+     - out, in
+     - east
+     - M4, M6
+     - 1.452 to 30.492
+     - ``ej_flit[i]`` then ``wr_flit[i]`` for *i* from 0 to 283, upward
+   * - Control
+     - in, out
+     - south
+     - M5
+     - 40.668 to 51.228
+     - ``rst_n``, ``pass_clear``, ``role_global``, ``strap_ring_id[0]`` to
+       ``[2]``, ``strap_side``, ``scan_en``, ``scan_in[0:1]``,
+       ``scan_out[0:1]``, ``ig_inhibit``, ``ig_req``,
+       ``cfg_obs_threshold[0]`` to ``[7]``, ``cfg_rtt[0]`` to ``[7]``,
+       ``cfg_ig_threshold[0]`` to ``[15]``, ``event_pulse[0]`` to ``[9]``,
+       eastward, 0.192 um apart
+
+In the block, gcw sits in R0, gccw in MY, lcw in MX and lccw in R180, which
+turns the control pins and the switch-side pins of both rows toward the
+middle channel (Whitney-RBR implementation plan, Floorplan).
+
+``rbr_switch`` (44.064 x 66.150 um, R0). Port *p* (0 gcw, 1 gccw, 2 lcw,
+3 lccw) owns ``xin_flit`` and ``xout_flit`` bits 284\ *p* to 284\ *p* + 283,
+class bits 2\ *p* and 2\ *p* + 1 and single bits *p*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Side
+     - Layers
+     - Offset (um)
+     - Order
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[0:1]``, ``scan_out[0:1]``
+     - north
+     - M5
+     - 19.260 to 21.564
+     - In that order, eastward
+   * - Port 0 (gcw)
+     - west
+     - M4, M6
+     - 35.244 to 65.436
+     - Request, reservation and grant bits from 35.244 um, then
+       ``deq_*``, ``xin_valid``, ``xout_valid``, the class bits, and
+       ``xin_flit[i]`` then ``xout_flit[i]`` for *i* from 0 to 283, upward
+   * - Port 2 (lcw)
+     - west
+     - M4, M6
+     - 0.396 to 30.588
+     - The order of port 0 turned over: ``xout_flit[851]`` lowest, the flit
+       bits downward to 568, then the class, credit, grant and request bits,
+       ``req_eject[2]`` highest
+   * - Port 1 (gccw)
+     - east
+     - M4, M6
+     - 35.244 to 65.436
+     - As port 0, bits 284 to 567
+   * - Port 3 (lccw)
+     - east
+     - M4, M6
+     - 0.396 to 30.588
+     - As port 2, bits 1,135 down to 852
+
+Clock
+-----
+
+``clk`` enters at the middle of the north edge, on M5 at 139.116 um. The
+top's trunk runs along the north band to the two station channels and down
+each of them, and each partition has its clock pin on its switch side
+(Whitney-RBR implementation plan, Clocking). The same pin carries the
+functional clock at 941 ps and the scan shift clock at 10 ns.
+
+The pin budgets count from the mean clock arrival at the block's registers.
+Deliver ``clk`` so that this mean lines up with the clock at the registers on
+the far side of each pin, because any offset between the two is taken from
+that pin's budget. The constraints allow 28 ps of setup and 10 ps of hold
+uncertainty with 5% on-chip variation. The sign-off command holds the
+registers on pin paths to within 47.05 ps of their mean at each corner (5% of
+the period), and the clock slew at the register pins to 60 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - Current layout
+     - Earlier floorplan
+   * - ``whitney_rbr``
+     - Mean insertion delay from ``clk`` to the registers behind the pins,
+       SS
+     - Not yet measured. The top's tree was built in run 27, and no
+       insertion delay was reported from it.
+     - 422 ps for the top's boundary registers and 339 to 402 ps in the
+       partitions, with the east ports about 40 ps earlier than the west
+       ones (run 22)
+   * - ``whitney_rbr``
+     - Spread of the pin registers about their mean, SS
+     - Not yet measured
+     - 76.3 ps against 47.05 ps (run 22)
+   * - ``whitney_rbr``
+     - Clock slew, TT
+     - Not yet measured
+     - 133.9 ps on two eject-station registers against 60 ps (run 22)
+   * - ``rbr_port``
+     - Spread of the pin registers about their mean, SS
+     - Not yet measured
+     - 67.5 ps, with 125 ps of clock slew at TT on 28 pins (run 19)
+   * - ``rbr_switch``
+     - Spread of the pin registers about their mean, SS
+     - 7.7 ps (run 29)
+     -
+
+Once the top is routed, ``make clock-report`` gives the insertion delay and
+skew at the partition boundaries, and the top's sign-off run gives the
+figures that you match.
+
+Reset and power-on clear
+------------------------
+
+Both reset inputs are synchronous and active low (Whitney-RBR interface
+specification, Reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Hold low for
+     - Use
+   * - ``rst_n``
+     - At least 4 cycles
+     - Reset of this bridge alone while the rings run. Through traffic keeps
+       passing with 3 cycles of latency.
+   * - ``por_n``
+     - At least 4 cycles
+     - Power-on clear of the pass path's valid bits in all four ports.
+       Assert it in all sixteen bridges together, at power-up only.
+
+At power-up, hold ``rst_n`` and ``por_n`` low together for at least 4 cycles
+in all sixteen bridges, then release both. The four-state reset simulation
+(``make check-reset``, run in CI) applies this sequence with the ring inputs
+unknown until edge 2 and ``ig_inhibit`` unknown until the release. It checks
+that no ring output valid, ``ig_req``, ``irq``, ``ahb_hreadyout``,
+``ahb_hresp`` or ``scan_out`` bit is unknown from edge 3.
+
+Let edge 0 be the first edge at which ``rst_n`` is sampled low and edge R0 the
+first at which it is sampled high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Edge
+   * - No ejection, injection or swap is requested
+     - From 1
+   * - Registers and counters take their reset values, and the queues and the
+       transfer path are emptied
+     - 2
+   * - ``ig_req`` and ``irq`` are low on the pins
+     - From 3
+   * - An AHB-Lite transfer gets the two-cycle ERROR response
+     - Address phase sampled from 1 up to R0
+   * - Normal operation, for ring flits and AHB-Lite transfers
+     - From R0 + 1
+
+Flits held in the queues or granted at edges 1 and 2 are lost. From edge 2
+after ``por_n`` is first sampled low, the ring outputs are empty, and no port
+injects while ``por_n`` is low except to carry out a swap that was already
+granted.
+
+Injection guarantee
+-------------------
+
+Each ring port counts the cycles in which its queue head waits and leaves
+only by a swap or not at all. When the count reaches ``IG_THRESHOLD``
+(0x00C, 100 cycles after reset), the port raises its ``ig_req``, which stays
+high until the port injects outside a swap or its head buffer empties. The
+coordinator drives ``ig_inhibit``, which holds back the port's normal
+injections (Whitney-RBR interface specification, Transfer rules, rules 7 and
+8). Wire both to the ring coordinator, one bit for each ring direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Port
+     - Ring and direction
+   * - 0
+     - gcw
+     - global, clockwise
+   * - 1
+     - gccw
+     - global, counterclockwise
+   * - 2
+     - lcw
+     - local, clockwise
+   * - 3
+     - lccw
+     - local, counterclockwise
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - North edge offset (um), M7
+     - Budget outside (ps)
+     - Timing
+   * - ``ig_req[3:0]``
+     - out
+     - 211.280 to 212.560
+     - 425
+     - Registered at the top. The pin follows the port's request one cycle
+       later, and is low from edge 3 of a reset.
+   * - ``ig_inhibit[3:0]``
+     - in
+     - 212.816 to 214.096
+     - 425
+     - Registered on entry. Sampled high at edge *k*, it blocks the
+       injection at edge *k* + 1.
+
+A swap ignores ``ig_inhibit``, because it adds no flit to either ring. At
+bring-up, ``COUNT_p_8`` counts the rises of port *p*'s ``ig_req`` and
+``COUNT_p_9`` its inhibited cycles, which you can compare with what the
+coordinator saw and sent on each bit.
+
+Scan
+----
+
+Scan is full. Each flop is an ``SDFH`` scan flop, and the top stitches all
+13,907 of them into eight chains from ``scan_in[i]`` to ``scan_out[i]``. The
+SRAMs are not on the chains. ``SDFH`` has only an inverted output, and a
+chain with an odd number of flops inverts the data that it shifts.
+``scan_en`` also drives the test enable of the clock gates, and the gated
+registers shift with the rest.
+
+Each chain runs through partition chains (the port's two of 1,381 and 1,034
+flops and the switch's two of 708, run 26) and flops of the top, and ends in
+top flops beside its ``scan_out`` pin. The lengths below come from the
+placed top of run 27 (``build/whitney_rbr/reports/scan_chains.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``scan_in`` offset (um)
+     - ``scan_out`` offset (um)
+     - Layer
+     - Flops
+     - ``scan_out`` is
+   * - 0
+     - 217.168
+     - 220.240
+     - M7
+     - 1,737
+     - inverted
+   * - 1
+     - 217.596
+     - 220.668
+     - M5
+     - 1,742
+     - not inverted
+   * - 2
+     - 217.936
+     - 221.008
+     - M7
+     - 1,737
+     - inverted
+   * - 3
+     - 218.364
+     - 221.436
+     - M5
+     - 1,742
+     - not inverted
+   * - 4
+     - 218.704
+     - 221.776
+     - M7
+     - 1,737
+     - inverted
+   * - 5
+     - 219.132
+     - 222.204
+     - M5
+     - 1,737
+     - inverted
+   * - 6
+     - 219.472
+     - 222.544
+     - M7
+     - 1,737
+     - inverted
+   * - 7
+     - 219.900
+     - 222.972
+     - M5
+     - 1,738
+     - not inverted
+
+Run 27 used the RTL from before the AHB-Lite write stage. The lengths change
+when the top is laid out on the current RTL. The scan shift check
+(``make check-scan``) has not run on these chains. It passed on the routed
+top of run 22, whose chains held 1,678 to 1,915 flops.
+
+To test through the chains:
+
+1. Set ``scan_en`` to 1. It is held at 0 in functional operation.
+2. Clock ``clk`` with a period of 10 ns or more, and shift for as many
+   cycles as the longest chain has flops, 1,742 in run 27. A bit driven on
+   ``scan_in[i]`` appears on ``scan_out[i]`` as many cycles later as chain
+   *i* has flops, inverted where the table says so.
+3. Set ``scan_en`` to 0 for the capture edges. These are functional edges and
+   are timed in the functional mode at 941 ps.
+4. Shift the captured state out while you shift the next load in.
+5. Before functional traffic, apply the power-up sequence of ``rst_n`` and
+   ``por_n`` again. The pass path has no reset, and only ``por_n`` clears its
+   valid bits.
+
+Power
+-----
+
+The block takes VDD and VSS only. Its figures are given at the sign-off
+power corner, TT at 0.7 V. The top feeds its grid from 12 um square pads on
+its M9 straps, which stand for the chip's bumps. Each pad lies wholly on its
+strap, the pads of each rail are 30 um apart, and VDD and VSS are staggered
+by 15 um. That bump pitch is a requirement on the chip (Whitney-RBR
+implementation plan, Power grid). The settings are in
+``flow/whitney_rbr/setup.tcl`` and ``flow/lib/pdn.tcl``, and the positions
+below are those of the floorplan of run 27, relative to the block's origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pads
+     - M9 straps, 12 um wide
+     - Pad centres (um)
+   * - VDD
+     - 36
+     - Nine, the first from x 11.54 to 23.54 and one every 30 um, from
+       y 4.54 to 132.54
+     - x = 17.54 + 30\ *i* for *i* from 0 to 8, at y = 30, 60, 90 and 120
+   * - VSS
+     - 32
+     - Eight, the first from x 26.54 to 38.54 and one every 30 um, from
+       y 1.54 to 129.54
+     - x = 32.54 + 30\ *i* for *i* from 0 to 7, at y = 15, 45, 75 and 105
+
+Under M9, M8 carries 2 um straps at a 6 um pitch for each rail, and the top's
+M7 straps land on each M6 strap of the partitions, which are the partitions'
+supply pins. If the chip's bump grid cannot meet the pads, the top's M9
+straps and pads have to be built on that grid and the top's IR drop judged
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at TT
+     - Current in each rail at 0.7 V
+     - Run
+   * - ``rbr_switch``
+     - 9.86 mW on the workload run
+     - 14.1 mA
+     - Sign-off run 29
+   * - ``rbr_port``
+     - 60.8 mW on the earlier floorplan. Not yet measured on the current
+       one.
+     - 86.8 mA
+     - Sign-off run 19
+   * - ``whitney_rbr``, partitions included
+     - 266.0 mW on the earlier floorplan, 243 mW of it in the four ports.
+       Not yet measured on the current one.
+     - 380 mA
+     - Sign-off run 22
+
+Spread over the current pads, the 380 mA of run 22 comes to about 10.6 mA for
+each VDD pad and 11.9 mA for each VSS pad on average.
+
+Static IR drop is shared out as 0.5% of the supply inside each partition and
+1.5% in the top's grid, 2% in all from the pads to a cell in a partition. The
+drop is counted from the pads, and the drop in the package and the bumps
+comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V
+     - Measured, VDD and VSS
+   * - ``rbr_switch``
+     - 0.5%
+     - 3.5 mV
+     - 0.39% and 0.45% (sign-off run 29)
+   * - ``rbr_port``
+     - 0.5%
+     - 3.5 mV
+     - Not yet judged by the sign-off command on the current floorplan.
+       0.98% and 0.99% on the earlier one (sign-off run 19). OpenROAD's
+       analysis of the placed port, used only to compare strap pitches, gave
+       0.34% (run 23).
+   * - ``whitney_rbr``
+     - 1.5%
+     - 10.5 mV
+     - Not yet measured on the current grid. On the earlier grid VSS dropped
+       6.68% and VDD was not judged, because it was not in one piece
+       (sign-off run 22).
+
+SRAM views
+----------
+
+Each ring port holds five SRAMs, twenty in the block. Each is the ASAP7
+platform's ``fakeregfile_64x64``, 64 words of 64 bits, and the block is built
+with the views that the platform gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - What the block uses
+     - Figures that are estimates because of it
+   * - Layout
+     - The abstract alone. The SRAM cell is empty in the block's GDS.
+     - DRC and LVS do not reach inside the SRAMs.
+   * - Timing
+     - Liberty at the typical corner only, used at all corners and derated
+       by 10% in the SDC (0.90 early, 1.10 late).
+     - Setup and hold at SS and FF on the port's paths into and out of the
+       SRAMs, and the top's through the port's views.
+   * - Power
+     - 4 mW for each SRAM, set in the port's sign-off configuration.
+     - 20 mW of the port's 60.8 mW (run 19) and 80 mW of the block's
+       266.0 mW (run 22), and the IR drops of the port and the top that rest
+       on them.
+   * - Simulation
+     - The behavioural model ``rtl/macros/fakeregfile_64x64.sv``.
+     -
+
+The switch holds no SRAM, and its figures do not rest on these views. When
+the chip's SRAM views replace them, the port's and the top's timing, power
+and IR drop have to be run again.
+
+Open misses
+-----------
+
+Nothing is signed off. The table lists the checks that the sign-off command
+leaves open, under their row keys in the pending list, and the open items of
+the project's status without a key. A row that names run 19 or 22 describes the
+earlier floorplan, and its check has not been repeated on the current one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Level
+     - What is open
+     - Run
+   * -
+     - ``whitney_rbr``
+     - The global route on the current partitions does not converge. After
+       50 rounds the overflow was 8,120, 7,288 of it over the west ports,
+       where the register block fills the band that the counterclockwise
+       return path needs.
+     - 27
+   * -
+     - ``whitney_rbr``
+     - The AHB-Lite write stage is in the RTL but not yet laid out, and its
+       registers still need placing under the AHB-Lite pins.
+     -
+   * -
+     - ``rbr_port``
+     - The ECO, extraction, GDS and sign-off run on the current floorplan
+       have not run. The detailed route stood at one violation when last
+       recorded.
+     - 28
+   * -
+     - all
+     - Flat timing on the current partitions has not run.
+     -
+   * - ``flat_timing``
+     - all
+     - Flat timing of the routed netlists fails, with functional setup at
+       −106.8 ps, functional hold at −18.8 ps and shift hold at −13.1 ps.
+     - 22
+   * - ``whitney_rbr:slack``
+     - ``whitney_rbr``
+     - Setup −148.4 ps on 759 endpoints, from ``ahb_haddr`` and
+       ``ahb_hwdata`` into the event counters, and hold −3.9 ps on 6.
+     - 22
+   * - ``whitney_rbr:electrical``
+     - ``whitney_rbr``
+     - 72 pins over the 0.32 ns slew limit, the worst at 0.457 ns on the
+       wire to the west configuration copy.
+     - 22
+   * - ``whitney_rbr:clocks``
+     - ``whitney_rbr``
+     - Spread of the pin registers 76.3 ps against 47 ps, and 133.9 ps of
+       clock slew at TT on two station registers.
+     - 22
+   * - ``whitney_rbr:ir``
+     - ``whitney_rbr``
+     - VSS drops 6.68% against 1.5%, and VDD is not judged.
+     - 22
+   * - ``whitney_rbr:grid``
+     - ``whitney_rbr``
+     - Ten VDD pads lay past the ends of their M9 straps. The pads of the
+       floorplan of run 27 lie on their straps, but the grid has not been
+       judged there.
+     - 22
+   * - ``whitney_rbr:drc``
+     - ``whitney_rbr``
+     - 150 markers of M4.W.3 inside the outline of ``u_port_gcw`` at its
+       control pins. Their cause is not yet traced.
+     - 22
+   * - ``top_scan_chains``
+     - ``whitney_rbr``
+     - The routed top's chains were 14% apart. The current stitching gives
+       1,737 to 1,742 flops (run 27), not yet routed.
+     - 22
+   * - ``rbr_port:slack``
+     - ``rbr_port``
+     - Hold −11.1 ps at FF on ``scan_in[0]``, 5 endpoints.
+     - 19
+   * - ``rbr_port:ir``
+     - ``rbr_port``
+     - 0.98% on VDD and 0.99% on VSS against 0.5%, with the earlier strap
+       pitch of 5.4 um.
+     - 19
+   * - ``rbr_port:clocks``
+     - ``rbr_port``
+     - 125 ps of clock slew at TT against 60 ps, and a spread of 67.5 ps
+       against 47 ps, from one far leaf of the write-gate tree.
+     - 19
+   * - ``ir_drop``
+     - all
+     - The summary of the three levels' drops given under `Power`_.
+     - 19, 22, 29
+   * - ``rbr_switch:goals:die_area_um2``
+     - ``rbr_switch``
+     - 2,915 um2 against 2,350 um2. The crossbar does not route globally at
+       the smaller outline.
+     - 29
+   * - ``floorplan_utilization_rbr_switch``
+     - ``rbr_switch``
+     - Starting utilization 37.8% against 50%, for the same reason.
+     -
+   * - ``floorplan_aspect``
+     - ``whitney_rbr``
+     - The strip is 2.1:1 against about 6:1. In two rows the upright SRAMs
+       with the pass path under them set its height, and in one row the
+       outer ports' request wires would be too long for the two-cycle
+       decision.
+     -
+   * - ``floorplan_pin_edge_rows_rbr_port``
+     - ``rbr_port``
+     - The SRAMs' pin-edge channels are 8 um against the 15 um that the
+       floorplan check asks for.
+     -
+   * - ``shift_mode_gated_clocks``
+     - all
+     - The flat timing script leaves the registers behind clock gates
+       unclocked in the shift mode. The sign-off command times them and
+       found no miss there.
+     - 13, 14
+   * -
+     - ``rbr_port``
+     - 2,181 hold buffers among the 12,082 placed cells at global route, most
+       on the ring and scan inputs.
+     - 26
+   * - DR-21
+     - ``whitney_rbr``
+     - The top's M6 straps in the station channels, not yet acted on
+       (Design review, DR-21).
+     -
+   * - DR-23
+     - ``rbr_port``
+     - The ring output's share of the budget, not yet acted on (Design
+       review, DR-23).
+     -
+   * -
+     - all
+     - The white-box bench's checks are not run by the sign-off command.
+     -
