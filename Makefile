@@ -96,3 +96,65 @@ check-selftest:
 	$(PYTHON) scripts/flat_timing.py --selftest-parasitics || status=1; \
 	$(OPENROAD) -python -no_splash -threads 1 tests/cases/cell_kinds_broken.py build/rbr_port/$(CHECK_STAGE).odb || status=1; \
 	exit $$status
+
+# Pin order of every level from its routed database into doc/pins/.
+# PIN_STAGE_LEVEL=2_floorplan reads an earlier stage of one level, since the
+# floorplan fixes the pins.
+PIN_STAGE ?= final
+pin_database = build/$(1)/$(or $(PIN_STAGE_$(1)),$(PIN_STAGE)).odb
+
+.PHONY: pin-orders check-pin-orders
+pin-orders:
+	@status=0; \
+	$(foreach level,$(LEVELS),$(OPENROAD) -python -no_splash -threads 1 scripts/pin_order.py \
+	  $(call pin_database,$(level)) doc/pins/$(level).csv || status=1;) \
+	exit $$status
+
+# the pin order on copies with a pin moved off the edge and a pin unplaced
+check-pin-orders:
+	$(OPENROAD) -python -no_splash -threads 1 tests/cases/pin_order_broken.py $(call pin_database,rbr_port)
+
+# Hand-off views of every level into build/handoff, from the routed and
+# signed-off final views. The level's final views are hashed in the recipe and
+# not named as prerequisites, so that a hand-off never runs a flow stage again:
+# run make gds and the sign-off first. Levels are handed off one at a time,
+# each openroad session at OPENROAD_THREADS.
+HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
+HANDOFF_SCRIPTS := scripts/handoff.py scripts/handoff_gds.py scripts/flat_design.tcl flow/handoff_views.tcl flow/gds.py \
+  flow/lib/platform.tcl flow/lib/stage.tcl
+handoff_inputs = $(foreach file,final.odb final.def final.v final.gds final.spef,$(BUILD_ROOT)/$(1)/$(file)) \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_SCRIPTS)
+HANDOFF_NEEDS_whitney_rbr := $(foreach level,$(PARTITIONS),$(HANDOFF_DIR)/$(level)/views.done)
+HANDOFF_HASHED_whitney_rbr := $(foreach level,$(PARTITIONS),$(BUILD_ROOT)/$(level)/final.gds)
+
+define handoff_checksum
+	@mkdir -p $(@D)
+	@for input in $(1); do test -s $$input || { echo "handoff: missing or empty input $$input"; exit 1; }; done
+	@{ sha256sum $(1) && echo '$(TOOL_VERSIONS) $(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs changed: $@"; fi
+endef
+
+define handoff_rules
+$(HANDOFF_DIR)/$(1)/handoff.sum: FORCE $(HANDOFF_NEEDS_$(1))
+	$$(call handoff_checksum,$(call handoff_inputs,$(1)) $(HANDOFF_HASHED_$(1)) $(HANDOFF_NEEDS_$(1)),$(OPENROAD_THREADS))
+
+$(HANDOFF_DIR)/$(1)/views.done: $(HANDOFF_DIR)/$(1)/handoff.sum
+	$(PYTHON) scripts/handoff.py views $(1) --out $(HANDOFF_DIR) --build $(BUILD_ROOT) --threads $(OPENROAD_THREADS)
+	@cp $$< $$@
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF_DIR)/$(1)/views.done
+	$(PYTHON) scripts/handoff.py manifest $(1) --out $(HANDOFF_DIR)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff handoff-selftest
+.NOTPARALLEL: handoff $(HANDOFF_DIR)/whitney_rbr/handoff.sum
+handoff: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/views.done)
+	$(PYTHON) scripts/handoff.py manifest $(LEVELS) --out $(HANDOFF_DIR)
+
+# the manifest check on copies of one level's views with a view emptied, removed or cut short
+HANDOFF_SELFTEST_LEVEL ?= rbr_switch
+handoff-selftest:
+	$(PYTHON) tests/cases/handoff_broken.py $(HANDOFF_DIR) $(HANDOFF_SELFTEST_LEVEL)
