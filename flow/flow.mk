@@ -157,7 +157,7 @@ $(BUILD_ROOT)/$(1)/5_1_global_route.odb: $(BUILD_ROOT)/$(1)/grt.sum
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/grt.log flow/grt.tcl
 
 $(BUILD_ROOT)/$(1)/route.sum: FORCE $(BUILD_ROOT)/$(1)/5_1_global_route.odb $(call sdc_file,$(1)) \
-  $(wildcard flow/lib/*.tcl) flow/route.tcl flow/fill.tcl flow/$(1)/setup.tcl
+  $(wildcard flow/lib/*.tcl) flow/route.tcl flow/reroute.tcl flow/fill.tcl flow/$(1)/setup.tcl
 	$$(call update_checksum,$(ROUTE_THREADS))
 
 $(BUILD_ROOT)/$(1)/5_route.odb: $(BUILD_ROOT)/$(1)/route.sum

@@ -5,6 +5,7 @@ set design $::env(DESIGN_NAME)
 source $flow_dir/lib/platform.tcl
 source $flow_dir/lib/stage.tcl
 source $flow_dir/fill.tcl
+source $flow_dir/reroute.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set start_time [clock seconds]
 
@@ -26,11 +27,28 @@ check_placement -verbose
 global_connect
 
 # Route in detail, with a marker report every fourth round to show where
-# violations stay
+# violations stay. The switch of run 28 came clean in round 32; the port of
+# run 28 held one short from round 20 to round 52 without change, so rounds
+# after 40 are spent on markers that the router no longer moves.
 log_step "detailed route"
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 40 -verbose 1
 set violations [detailed_route_num_drvs]
 log_step "detailed route left $violations violations"
+
+# Where markers are left, mirror the nearest cell of their nets, take the
+# wires off around them and route again; at most three times
+for {set attempt 1} {$violations > 0 && $attempt <= 3} {incr attempt} {
+  set mirrored [mirror_cells_at_markers $report_dir/route_drc.rpt 1.0]
+  if {$mirrored == 0} {
+    break
+  }
+  check_placement -verbose
+  log_step "detailed route after mirroring $mirrored cells, attempt $attempt"
+  detailed_route -output_drc $report_dir/route_drc_$attempt.rpt -droute_end_iter 40 -verbose 1
+  file copy -force $report_dir/route_drc_$attempt.rpt $report_dir/route_drc.rpt
+  set violations [detailed_route_num_drvs]
+  log_step "detailed route left $violations violations"
+}
 
 # Check antennas. The tech LEF holds no antenna rules, so the check reports
 # for the record only.
