@@ -158,3 +158,16 @@ handoff: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/views.done)
 HANDOFF_SELFTEST_LEVEL ?= rbr_switch
 handoff-selftest:
 	$(PYTHON) tests/cases/handoff_broken.py $(HANDOFF_DIR) $(HANDOFF_SELFTEST_LEVEL)
+
+# Budget table of the partitions into doc/budgets.rst, from their functional SDC and sign-off files
+.PHONY: budget-table check-budget-table
+budget-table:
+	$(PYTHON) scripts/budget_table.py
+
+# the table against the committed one, and the comparison on copies with a figure changed,
+# a budget removed and a budget unreadable
+check-budget-table:
+	@status=0; \
+	$(PYTHON) scripts/budget_table.py --check || status=1; \
+	$(PYTHON) tests/cases/budget_table_broken.py || status=1; \
+	exit $$status

@@ -1163,3 +1163,10 @@ The budgets hold only if no input of the port reaches a request output
 combinationally except through ``P_IN``. The port therefore registers the
 straps and ``role_global``, and computes the observer's threshold compare from
 registers rather than directly from ``cfg_obs_threshold``.
+
+The tables below list every partition budget in the functional mode as the
+partitions are signed off. They are generated from each partition's SDC by
+``make budget-table``, which fails where a figure differs from the partition's
+sign-off file.
+
+.. include:: budgets.rst
