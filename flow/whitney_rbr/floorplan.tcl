@@ -12,6 +12,18 @@ foreach inst [get_cells -filter "ref_name == rbr_port || ref_name == rbr_switch"
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
 
+# Block M6 inside each partition, within the ring that its abstract keeps
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set inset [expr {round($partition_ring * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match fakeregfile* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m6 [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+    [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+}
+
 # Cut rows around the partitions and insert taps
 set partition_halo 0.54
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
@@ -109,33 +121,172 @@ foreach group [list $ahb $control] center [list [expr {$west_port_x + $port_widt
 }
 check_pins_placed
 
-# Keep the register block, its counters and the top registers together in the
-# north band above the west port, under the AHB-Lite pins. With the counters
-# spread over both halves of the band, the write data crossed 160 um and
-# missed setup by 50 ps. The region is inclusive, so repeaters still go
-# anywhere. The eject stations need no region, because each sits on the
-# wires between its port's and the switch's pins across a station channel.
+# Split the register block between the bands over the two port columns. The
+# band over each port carries 285 wires of one global return path, and with
+# the whole block over the west port (run 27) global routing overflowed by
+# 8,120 there and over the west ports. The event counters of the east ports
+# (gccw and lccw), their pre-selected read words and the cells that feed
+# only them go to the east band, next to the ports whose event pulses they
+# count. AHB-Lite writes reach them from the pin stage a cycle later, and
+# reads from their registered read words. The regions are inclusive, so
+# repeaters still go anywhere. The eject stations need no region, because
+# each sits on the wires between its port's and the switch's pins across a
+# station channel.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_top [expr {$die_height - $core_margin}]
-set region [odb::dbRegion_create $block north_band]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($core_margin * $dbu)}] [expr {round($band_y * $dbu)}] \
-  [expr {round($switch_x * $dbu)}] [expr {round($band_top * $dbu)}]
+proc band_group {name x0 x1} {
+  global band_y band_top dbu
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($band_y * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($band_top * $dbu)}]
+  return [odb::dbGroup_create $region $name]
+}
+set west_group [band_group north_band_west $core_margin $switch_x]
+set east_group [band_group north_band_east [expr {$switch_x + $switch_width}] [expr {$die_width - $core_margin}]]
 
-# Let the region take in the rows between the north ports above the switch
-# too. The band over the west port alone (2,907 um2) could not hold the
-# register block's 1,987 um2 with the north band at 25.5 um (GPL-0301).
-set above_switch [expr {$switch_y + $switch_height + 0.54}]
-odb::dbBox_create $region [expr {round(($switch_x - $station_channel + 0.54) * $dbu)}] [expr {round($above_switch * $dbu)}] \
-  [expr {round(($switch_x + $switch_width + $station_channel - 0.54) * $dbu)}] [expr {round($band_y * $dbu)}]
-set group [odb::dbGroup_create $region north_band]
+# Find the registers of a kind nearest in the fan-in of a register's D pin.
+# Returns their names at the first depth where any is found.
+proc nearest_fanin {inst pattern max_depth} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  for {set depth 1} {$depth <= $max_depth} {incr depth} {
+    set found {}
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[regexp $pattern [$driver getName]]} {
+          lappend found [$driver getName]
+        } elseif {![[$driver getMaster] isSequential] && ![[$driver getMaster] isBlock]} {
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+              lappend next [$input getNet]
+            }
+          }
+        }
+      }
+    }
+    if {[llength $found] > 0} {
+      return [lsort -unique $found]
+    }
+    set nets $next
+  }
+  return {}
+}
+
+# Sort the event registers, counters and read words by port. Event registers
+# are indexed port * 10 + event and read words (3 - port) * 32 + bit, since
+# an unpacked array packs its first element highest. Synthesis
+# flattens the forty 32-bit counters into count[a][b], bit a * 256 + b of
+# the whole array. Check the names against the fan-in: a counter's own
+# event register is nearest in its fan-in, except on the top bits, whose
+# carry path reaches it no sooner than the written value's path reaches
+# every event register.
+proc register_port {name} {
+  if {[regexp {^u_regs\.event_q\\?\[([0-9]+)\\?\]} $name -> index]} {
+    return [expr {$index / 10}]
+  }
+  if {[regexp {^u_regs\.u_counters\.count\\?\[([0-9]+)\\?\]\\?\[([0-9]+)\\?\]} $name -> chunk bit]} {
+    return [expr {($chunk * 256 + $bit) / 32 / 10}]
+  }
+  if {[regexp {^u_regs\.u_counters\.port_word\\?\[([0-9]+)\\?\]} $name -> index]} {
+    return [expr {3 - $index / 32}]
+  }
+  return ""
+}
+set port_of [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(u_regs\.|obs_threshold|rtt_|ig_threshold|irq)} [$inst getName]]} {
-    $group addInst $inst
+  set port [register_port [$inst getName]]
+  if {$port ne ""} {
+    dict set port_of [$inst getName] $port
   }
 }
-log_step "north band holds [llength [$group getInsts]] cells"
+foreach kind {counter word} pattern {{^u_regs\.event_q\\?\[} {^u_regs\.u_counters\.count\\?\[}} \
+    target {{^u_regs\.u_counters\.count\\?\[} {^u_regs\.u_counters\.port_word\\?\[}} {
+  set total 0
+  set decided 0
+  foreach inst [$block getInsts] {
+    if {![regexp $target [$inst getName]]} continue
+    incr total
+    set ports [lsort -unique [lmap name [nearest_fanin $inst $pattern 12] {dict get $port_of $name}]]
+    if {[llength $ports] != 1} continue
+    if {$ports != [dict get $port_of [$inst getName]]} {
+      error "[$inst getName] is named for port [dict get $port_of [$inst getName]] and fed from port $ports"
+    }
+    incr decided
+  }
+  if {$total == 0 || $decided < 0.9 * $total} {
+    error "only $decided of $total registers of kind $kind have a single port in their fan-in"
+  }
+  log_step "$decided of $total registers of kind $kind confirmed in their port by fan-in"
+}
+
+# Collect the east ports' registers, then every logic cell of the block whose
+# loads all lie in the east set
+set east [dict create]
+set block_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(u_regs\.|obs_threshold|rtt_|ig_threshold|irq)} $name]} continue
+  if {[dict exists $port_of $name] && [dict get $port_of $name] % 2 == 1} {
+    dict set east $name 1
+  } else {
+    lappend block_cells $inst
+  }
+}
+set east_registers [dict size $east]
+proc drives_only_east {inst} {
+  upvar 1 east east
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      incr loads
+      if {![dict exists $east [[$load getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  set added 0
+  set remaining {}
+  foreach inst $block_cells {
+    if {![[$inst getMaster] isSequential] && [drives_only_east $inst]} {
+      dict set east [$inst getName] 1
+      incr added
+    } else {
+      lappend remaining $inst
+    }
+  }
+  set block_cells $remaining
+  if {$added == 0} break
+}
+foreach name [dict keys $east] {
+  $east_group addInst [$block findInst $name]
+}
+foreach inst $block_cells {
+  $west_group addInst $inst
+}
+log_step "north band west holds [llength [$west_group getInsts]] cells, east [llength [$east_group getInsts]] ($east_registers registers)"
 
 # Place each column's configuration copy in the middle channel, between the
 # control pins of its two ports, and fix it there. Left to the placer, the
@@ -234,6 +385,72 @@ foreach column {west east} port_x [list $west_port_x $east_port_x] ports {{0 2} 
   place_in_channel $copies [expr {round(($port_x + $port_width / 2) * $dbu)}] $channel_bottom $channel_top
   log_step "placed the $column configuration copy and inhibit registers ([llength $copies] cells) in the middle channel"
 }
+
+# Feed the east configuration copy through a buffer fixed in the east band,
+# at the head of the east station channel. The switch spans the middle
+# channel, so a net that reaches both copies cannot run between them there.
+# Buffered by repair at placement as one tree, all 40 of them crossed the
+# switch (3,773 of global route's overflow).
+proc place_on_row {inst x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+    set pitch [[$row getSite] getWidth]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$box xMin] + (($x - [$box xMin] + $pitch - 1) / $pitch) * $pitch}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    return
+  }
+  error "no row at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um for [$inst getName]"
+}
+set buffer_x [expr {round(($switch_x + $switch_width + 1.0) * $dbu)}]
+set buffer_y [expr {round(($band_y + 0.54) * $dbu)}]
+set split 0
+foreach net [$block getNets] {
+  set east_pins {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match "u_config_east.*" [[$iterm getInst] getName]]} {
+      lappend east_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    } else {
+      incr other
+    }
+  }
+  if {[llength $east_pins] == 0 || $other == 0} continue
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $east_pins -buffer_name config_east_buffer_$split \
+    -net_name config_east_net_$split
+  set inst [lindex [$block getInsts] end]
+  if {![string match "config_east_buffer_$split*" [$inst getName]]} {
+    error "the buffer for [$net getName] is not the last cell"
+  }
+  place_on_row $inst $buffer_x [expr {$buffer_y + ($split % 8) * 270}]
+  set buffer_x [expr {$buffer_x + ($split % 8 == 7 ? 540 : 0)}]
+  incr split
+}
+log_step "split $split configuration nets between the two copies"
+
+# Give every partition pin tied at the top a tie cell of its own beside it
+set ties 0
+foreach master {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set output [lindex [$inst getITerms] 0]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    set net [$output getNet]
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} continue
+      set tie [odb::dbInst_create $block [$inst getMaster] "tie_[incr ties]"]
+      set tie_net [odb::dbNet_create $block "tie_net_$ties"]
+      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+      $iterm disconnect
+      $iterm connect $tie_net
+    }
+  }
+}
+log_step "gave $ties tied partition pins a tie cell each"
 
 # Keep logic out of the band over the switch, which carries the return paths
 set east_channel_x [expr {$switch_x + $switch_width}]
