@@ -10,8 +10,9 @@ rings, and the top level holds the eject stations, the injection-guarantee
 registers and an AHB-Lite register block.
 
 Nothing in the block is signed off yet. The partitions have been laid out
-again at their starting utilizations, and the top is placed on them but does
-not yet route (run 27). Where a figure in this guide comes from the earlier
+again at their starting utilizations. The top is placed on them with its
+register block split between the two bands and routes globally with 1,007
+overflow (run 31), and it is not yet routed in detail. Where a figure in this guide comes from the earlier
 floorplan, the text says so, and where the current layout has not been
 measured, it says that instead. Run numbers are those of the project's runs
 table.
@@ -987,7 +988,8 @@ earlier floorplan, and its check has not been repeated on the current one.
    * - ``top_scan_chains``
      - ``whitney_rbr``
      - The routed top's chains were 14% apart. The current stitching gives
-       1,737 to 1,742 flops (run 27), not yet routed.
+       1,737 to 1,742 flops (run 27) and 1,739 to 1,742 flops (run 31),
+       not yet routed.
      - 22
    * - ``rbr_port:slack``
      - ``rbr_port``

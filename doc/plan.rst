@@ -364,6 +364,23 @@ crosses a partition only on M7, which runs vertically. The global return paths
 therefore run east and west in the north band. Each short edge carries 570
 global ring pins.
 
+The global router cuts a transition layer's capacity over every obstruction
+of a block on the layer below, so with the partitions' M6 obstructed whole it
+gave the top no M7 over them. The top therefore reads each abstract with its
+M6 obstruction cut down to a 0.6 um ring at the outline and blocks M6 inside
+the ring with a routing obstruction of its own, which the detailed router
+reads as the same shape.
+
+The register block is split between the bands over the two port columns,
+because each band also carries the 285 wires of one return path. The event
+counters of the east ports (gccw and lccw), their pre-selected read words and
+the logic that feeds only them sit over the east port, next to the ports
+whose event pulses they count, and the rest of the block, with the AHB-Lite
+pins and the write stage, over the west port. The switch spans the middle
+channel, so no wire runs along the channel from one port column to the other.
+The east configuration copy is fed through buffers fixed at the head of the
+east station channel, and each tied partition pin has a tie cell of its own.
+
 The strip comes to 2.1:1 against about 6:1 in the specification, for two
 reasons. In two rows its height is set by the upright 28 um SRAMs with the
 pass path under them. In one row, an outer port's request wire would run some

@@ -262,6 +262,20 @@ last one is a short on M2 at (85.71, 1.12) um among the control pins at the
 foot of the east edge. The global route's hold repair raised the port's
 hold buffers from 716 after the tree to 2,181.
 
+Run 32 routed the port again with a last step that mirrors the cell nearest
+a marker that the router holds, on its own sites, and routes the nets around
+it again (``flow/reroute.tcl``). The first 40 rounds ended exactly as in run
+28, with one M2 short between ``_4822_`` (``_8775_`` to ``rsv_class[1]``) and
+a queue-write input at (85.71, 1.12) um, beside the VDD via stack of the M5
+strap at x = 85.85 um in the corner where some 26 port buffers of the
+control pins sit within 3 um. ``_8775_`` was mirrored and 56 nets were taken
+off within 1 um. The router came down to 2 violations in 10 rounds and still
+held them after 17, at about 2.8 minutes a round, so the run was stopped and
+the stage now routes 24 rounds before the mirror and 12 after it, twice at
+most. The output of the run is in the make log; its ``route.log`` was cut
+short when a second make, started by mistake for the top's picture, began
+the same stage and was stopped.
+
 Sign-off run of the switch
 --------------------------
 

@@ -341,3 +341,36 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 2,915 die, 9.86 mW, 0.45% IR
      - floorplans at the starting utilizations
+   * - 30
+     - ``whitney_rbr``
+     - trial floorplans, placement and a global route of three rounds
+     - 
+     - 
+     - 
+     - 18,919, 14,378, 5,535, 2,642
+     - 
+     - 
+     - 36,942 die
+     - top floorplan on the new partitions
+   * - 31
+     - ``whitney_rbr``
+     - global route, the register block split between the bands
+     - −1,713.2 at global route before repair, +3.8 after the tree
+     - −1,065,406.6
+     - −317.5 at global route, −44.3 after the tree
+     - 1,007 after 50 rounds
+     - 
+     - 
+     - 36,942 die
+     - top floorplan on the new partitions
+   * - 32
+     - ``rbr_port``
+     - detailed route of run 26 with a mirror step
+     - 
+     - 
+     - 
+     - 
+     - 1 after 40 rounds, 2 after 17 more rounds with ``_8775_`` mirrored, stopped
+     - 
+     - 
+     - floorplans at the starting utilizations

@@ -31,15 +31,21 @@ The ring port and the transfer switch are placed and routed globally
 without overflow with setup and hold met (run 26). The switch is routed, repaired, extracted and streamed
 to GDS, and its sign-off run ends SIGNOFF OPEN with 26 checks passed and only
 its die-area goal open (run 29). The port's detailed route was at one
-violation after 60 rounds when this landed (run 28), so its ECO and sign-off
-are still to come. The top is placed on the new partitions' views and its global
-route does not converge yet (run 27). The RTL is frozen at commit `8cb12af`
+violation after 40 rounds (run 28), and in a second run it held the same
+short from round 20 to 40 (run 32). The route stage now mirrors the cell at a
+held marker and routes again; its rerun was under way when this landed, so
+the port's ECO and sign-off are still to come. The top's register block is
+now split between the bands over the two port columns and the top crosses
+the partitions on M7: its global route ends at 1,007 overflow after 50
+rounds, against 8,120 in run 27, with setup at −1,713 ps before repair
+(run 31). The RTL is frozen at commit `8cb12af`
 (doc/plan.rst, RTL freeze), with three changes since, each with its reason;
 the third captures every AHB-Lite write in a stage beside the pins and lands
 it one edge later.
 The figures below come from the flow of commit `ef9dec4` (runs 23 to 29,
-`runs/fourth-floorplan.rst`) except where a row names run 22, the last full
-sign-off of the top (`runs/third-route.rst`, `runs/signoff.csv`). `.ci/run`
+`runs/fourth-floorplan.rst`) and, for the top's runs 30 and 31, of commit
+`15ec859` (`runs/top-floorplan.rst`), except where a row names run 22, the
+last full sign-off of the top (`runs/third-route.rst`, `runs/signoff.csv`). `.ci/run`
 passed on commit `760703f` in 15 minutes; the commit after it changes this
 paragraph only. A `make signoff` from an empty build folder has
 not been run in one go.
@@ -59,7 +65,7 @@ not been run in one go.
 | Layers | partitions M1–M6, top to M7, M8–M9 power | switch routed on M2–M6 | sign-off run 29 |
 | SLVT share | at most 25% every level | port 3.5%, switch 5.5% (placed) | floorplan check |
 | Static IR drop | 0.5% per partition, 1.5% top | switch 0.39% on VDD and 0.45% on VSS; port 0.34% in OpenROAD's analysis of the placed port, not yet judged by the sign-off command; top 6.68% on VSS on the old grid | sign-off run 29; run 23; sign-off run 22 |
-| Scan | eight top chains, balanced | 1,737 to 1,742 flops (0.3% apart) | run 27 |
+| Scan | eight top chains, balanced | 1,739 to 1,742 flops (0.2% apart) | run 31 |
 | Cells | about 112,000 placed | port 12,082 (2,181 hold buffers), switch 11,681 (1,059) and top 18,729 of its own, placed with taps; 78,738 in the assembled design | `make cell-kinds`, runs 26 and 27 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches, top bench | CI |
 | Power | | switch 9.86 mW on the workload run; port 60.8 mW and top 266.0 mW on the old floorplan | sign-off runs 29 and 22 |
@@ -107,20 +113,41 @@ Closed in this landing:
 - The locked limits with the die-area goals, and a review of the new
   floorplan and budgets (Design review, DR-19 to DR-25).
 
+- The top's floorplan on the new partitions (run 30): the east ports'
+  counters and read words in the band over the east port, the partitions'
+  abstracts read with a ring of M6 obstruction so that the global router
+  gives the top M7 over them (754,319 M7 resources, against 315,364), the
+  east configuration copy fed through buffers at the head of the east
+  station channel, and a tie cell for each tied partition pin. Global route
+  overflow fell from 8,120 (run 27) to 1,007 (run 31).
+- Hand-off views: `make handoff` builds GDS, LEF, Liberty at three corners,
+  netlist, SPEF and SDC for every level with a manifest, and fails on a
+  missing or empty view (checked on the switch of run 29). The pin order of
+  every level is in `doc/pins/`, written by `make pin-orders`, the
+  partitions' budgets are tabled from their SDC in the plan (Budgets), and
+  the integration guide is in `doc/integration.rst`.
+
 Open, and listed in `signoff/pending` where a check judges them:
 
-- The top: its global route on the new partitions does not converge (7,288
-  overflow over the west ports, run 27), because the register block fills
-  the band over the west port where the counterclockwise return path runs.
-  The AHB-Lite write stage is in the RTL but not yet laid out, and its
-  registers still need placing under the AHB-Lite pins; the counter read
-  path from `ahb_haddr` is unchanged. The top's clocks, slew, IR drop, grid and the
+- The top: its global route ends at 1,007 overflow (run 31), on M6 and M7
+  at the north ports' edges and in the bands beside the switch, and setup
+  reads −1,713 ps before repair on the paths from the west band into the
+  east ports' counters, whose last wires took 400 to 690 ps; the cause is not
+  yet traced on the routed database. Hold after the tree is −44.3 ps on
+  `ahb_haddr` inputs to the read-address registers. The counter read path
+  from `ahb_haddr` is unchanged. The top's clocks, slew, IR drop, grid and the
   150 M4.W.3 markers of run 22 are still open. The markers lie inside the
   ports' outlines at their control-pin edges, not in the top's wiring; their
   cause is not yet traced to a shape.
 - Flat timing on the new partitions has not run; run 22's figures stand.
-- The port's ECO, extraction, GDS and sign-off run on its new floorplan.
-  Its pending rows still describe sign-off run 19 of the old floorplan.
+- The port's detailed route, ECO, extraction, GDS and sign-off run on its
+  new floorplan. Its detailed route holds one M2 short among the control-pin
+  buffers at the foot of the east edge beside a power via stack (runs 28 and
+  32); mirroring the nearest cell moved it but did not clear it in 17
+  rounds. Its pending rows still describe sign-off run 19 of the old
+  floorplan.
+- Release 1.0: the hand-off views of the port and the top wait for
+  their final databases, and release 1.0 has not been run.
 - The switch's starting utilization (37.8%) and die area (2,915 um2): its
   crossbar sets its area. The SRAMs' pin-edge rows are 8 um against the
   15 um that the floorplan check asks for. The strip is 2.1:1.
