@@ -27,24 +27,26 @@ check_placement -verbose
 global_connect
 
 # Route in detail, with a marker report every fourth round to show where
-# violations stay. The switch of run 28 came clean in round 32; the port of
-# run 28 held one short from round 20 to round 52 without change, so rounds
-# after 40 are spent on markers that the router no longer moves.
+# violations stay. The port of run 28 held one short from round 20 to round
+# 52 without change, and run 32 held it from round 20 to 40, at two to three
+# minutes a round. The switch of run 28 had one violation from round 8 and
+# came clean in round 32.
 log_step "detailed route"
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 40 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 24 -verbose 1
 set violations [detailed_route_num_drvs]
 log_step "detailed route left $violations violations"
 
 # Where markers are left, mirror the nearest cell of their nets, take the
-# wires off around them and route again; at most three times
-for {set attempt 1} {$violations > 0 && $attempt <= 3} {incr attempt} {
+# wires off around them and route again, twice at most. After run 32's
+# mirror the router came down to 2 violations in 10 rounds and held them.
+for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
   set mirrored [mirror_cells_at_markers $report_dir/route_drc.rpt 1.0]
   if {$mirrored == 0} {
     break
   }
   check_placement -verbose
   log_step "detailed route after mirroring $mirrored cells, attempt $attempt"
-  detailed_route -output_drc $report_dir/route_drc_$attempt.rpt -droute_end_iter 40 -verbose 1
+  detailed_route -output_drc $report_dir/route_drc_$attempt.rpt -drc_report_iter_step 4 -droute_end_iter 12 -verbose 1
   file copy -force $report_dir/route_drc_$attempt.rpt $report_dir/route_drc.rpt
   set violations [detailed_route_num_drvs]
   log_step "detailed route left $violations violations"
