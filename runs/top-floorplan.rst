@@ -110,10 +110,21 @@ data to the east ports' counters, whose last wires took 400 to 690 ps each.
    whitney_rbr, global route after the tree, 50 rip-up rounds (run 31)
    M2 36.4%  M3 27.0%  M4 43.4%  M5 16.7%  M6 42.9%  M7 2.4%   overflow 1,007
    5_1_global_route: setup WNS -1713.2 ps TNS -1065406.6 ps (slow), hold WNS -317.5 ps (fast)
+   4_cts:            setup WNS 3.8 ps (slow), hold WNS -44.3 ps (fast)
+
+The repair made no recorded progress in 50 minutes and the stage was
+stopped. On the same tree database, a global route of three rounds read
+setup at −91.5 ps, so the slow wires come from the detours of the later
+rounds and not from the floorplan's distances. Its worst path runs from
+``ahb_haddr`` through the read decode in the west band to an east port's
+read word, and that register is clocked 98 ps before the mean arrival from
+which the AHB-Lite input budget counts (358.9 against 456.9 ps), so the
+top's register tree is not balanced between the two bands. A trial with the
+AHB-Lite pins moved to the middle of the north edge read −109.8 ps on the
+same path and was dropped.
 
 Not run here
 ------------
 
-The cause of the slow wires between the bands has not been traced on the
-routed database, because the stage was still repairing when this record was
-written. The top has not been routed in detail on the new partitions.
+The nets that the later rounds detour have not been traced on a saved
+global route. The top has not been routed in detail on the new partitions.
