@@ -930,16 +930,12 @@ earlier floorplan, and its check has not been repeated on the current one.
      - Run
    * -
      - ``whitney_rbr``
-     - The global route on the current partitions does not converge. After
-       50 rounds the overflow was 8,120, 7,288 of it over the west ports,
-       where the register block fills the band that the counterclockwise
-       return path needs.
-     - 27
-   * -
-     - ``whitney_rbr``
-     - The AHB-Lite write stage is in the RTL but not yet laid out, and its
-       registers still need placing under the AHB-Lite pins.
-     -
+     - The global route on the current partitions ends at 1,007 overflow
+       after 50 rounds, and its detours put setup at −1,713 ps before
+       repair, on the paths from the west band into the east ports'
+       counters. The register tree clocks the east band about 100 ps before
+       the mean arrival.
+     - 31
    * -
      - ``rbr_port``
      - The ECO, extraction, GDS and sign-off run on the current floorplan
