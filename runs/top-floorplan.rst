@@ -123,8 +123,28 @@ top's register tree is not balanced between the two bands. A trial with the
 AHB-Lite pins moved to the middle of the north edge read −109.8 ps on the
 same path and was dropped.
 
+A second global route of the same tree, saved this time, gave the same
+1,007 overflow and −1,713.2 ps, and shows the detours. 228 nets have more
+than three times their half-perimeter of guides. The worst lie in the band
+between the west band and the band over the switch, and they run sideways
+on M2 and in zigzags on M3 because the band's M4 and M6 are full. One wire
+of the worst path, 71 um from end to end, took 152 um of M2 and 240 um of
+M3. Each band holds about 430 long horizontal wires (285 of its return path,
+and the write data, count enable, read words and configuration nets between
+the bands) over the local wiring of the register block, against some 750
+M4 and M6 tracks after the 15% hold-back and the straps.
+
+.. code-block:: text
+
+   net         half-perimeter (um)   guides (um)
+   _5669_      145.8                 880.7
+   _5703_      132.9                 839.6
+   net5623      71.3                 482.8   M2 152, M3 240, M4 42
+
 Not run here
 ------------
 
-The nets that the later rounds detour have not been traced on a saved
-global route. The top has not been routed in detail on the new partitions.
+A taller band has not been tried. Narrower end margins (10 um, where the
+local ring input needs some 285 of 545 vertical tracks) would give the band
+about 5 um within the die-area goal. The top has not been routed in detail on
+the new partitions.
