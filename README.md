@@ -132,8 +132,11 @@ Open, and listed in `signoff/pending` where a check judges them:
 - The top: its global route ends at 1,007 overflow (run 31), on M6 and M7
   at the north ports' edges and in the bands beside the switch, and setup
   reads −1,713 ps before repair on the paths from the west band into the
-  east ports' counters, whose last wires took 400 to 690 ps; the cause is not
-  yet traced on the routed database. Hold after the tree is −44.3 ps on
+  east ports' counters, whose last wires took 400 to 690 ps. The later
+  rip-up rounds detour 228 nets sideways on M2 and in zigzags on M3, because
+  each band's M4 and M6 carry about 430 long wires (the return path and the
+  traffic between the bands) over the register block's own wiring, against
+  some 750 tracks. A three-round route of the same tree reads −91.5 ps. Hold after the tree is −44.3 ps on
   `ahb_haddr` inputs to the read-address registers. The counter read path
   from `ahb_haddr` is unchanged. The top's clocks, slew, IR drop, grid and the
   150 M4.W.3 markers of run 22 are still open. The markers lie inside the
