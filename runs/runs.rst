@@ -374,3 +374,14 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 
      - floorplans at the starting utilizations
+   * - 33
+     - ``whitney_rbr``
+     - trial: end margins 10.2 um and a 30.48 um band, through the tree and a global route of three rounds
+     - +5.1 after the tree
+     - 0.0
+     - +7.9 after the tree
+     - 1,551
+     - 
+     - 
+     - 36,999 die
+     - top floorplan on the new partitions

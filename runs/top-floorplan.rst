@@ -141,10 +141,19 @@ M4 and M6 tracks after the 15% hold-back and the straps.
    _5703_      132.9                 839.6
    net5623      71.3                 482.8   M2 152, M3 240, M4 42
 
+Run 33 tried a taller band in a scratch folder. With end margins of
+10.2 um, the least that holds the local ring input's 285 pins on M3, M5 and
+M7, the band grows from 25.488 to 30.48 um and the die to 268.560 x
+137.766 um (36,998.6 um2, goal 37,000). After the tree, setup stood at
++5.1 ps and hold at +7.9 ps, against +3.8 and −44.3 ps in run 31, and a
+three-round global route ended at 1,551 overflow against 2,858 on run 31's
+tree, with none left in the bands. The rest lies on M7 at the north ports'
+edges (736) and on M6 (473).
+
 Not run here
 ------------
 
-A taller band has not been tried. Narrower end margins (10 um, where the
-local ring input needs some 285 of 545 vertical tracks) would give the band
-about 5 um within the die-area goal. The top has not been routed in detail on
-the new partitions.
+The taller band is not yet in the flow, because the margins and the band are
+set in the strip geometry that the partitions also read, and a change there
+reruns both partitions. It has not had a 50-round global route. The top has
+not been routed in detail on the new partitions.

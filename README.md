@@ -136,7 +136,11 @@ Open, and listed in `signoff/pending` where a check judges them:
   rip-up rounds detour 228 nets sideways on M2 and in zigzags on M3, because
   each band's M4 and M6 carry about 430 long wires (the return path and the
   traffic between the bands) over the register block's own wiring, against
-  some 750 tracks. A three-round route of the same tree reads −91.5 ps. Hold after the tree is −44.3 ps on
+  some 750 tracks. A three-round route of the same tree reads −91.5 ps. A
+  trial with 10.2 um end margins and a 30.48 um band within the die-area
+  goal met setup and hold after the tree and cleared the bands' overflow in
+  three rounds (run 33); it is not yet in the flow, because the strip
+  geometry that it changes also reruns both partitions. Hold after the tree is −44.3 ps on
   `ahb_haddr` inputs to the read-address registers. The counter read path
   from `ahb_haddr` is unchanged. The top's clocks, slew, IR drop, grid and the
   150 M4.W.3 markers of run 22 are still open. The markers lie inside the
