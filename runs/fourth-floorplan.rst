@@ -272,7 +272,11 @@ control pins sit within 3 um. ``_8775_`` was mirrored and 56 nets were taken
 off within 1 um. The router came down to 2 violations in 10 rounds and still
 held them after 17, at about 2.8 minutes a round, so the run was stopped and
 the stage now routes 24 rounds before the mirror and 12 after it, twice at
-most. The output of the run is in the make log; its ``route.log`` was cut
+most. Its rerun came to the same single short in round 24, and 12 rounds
+after mirroring ``_8775_`` the short stood at the same place, so the cell's
+pins are not its cause. The second attempt picks the same cell again and
+only mirrors it back, a weakness of the step: it should take the next cell
+of the two nets instead, or the corner should hold fewer cells. The output of the run is in the make log; its ``route.log`` was cut
 short when a second make, started by mistake for the top's picture, began
 the same stage and was stopped.
 

@@ -370,7 +370,7 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 
      - 
-     - 1 after 40 rounds, 2 after 17 more rounds with ``_8775_`` mirrored, stopped
+     - 1 after 40 rounds, 2 after 17 more rounds with ``_8775_`` mirrored, stopped; rerun 1 after 24 rounds and still 1 after 12 more
      - 
      - 
      - floorplans at the starting utilizations

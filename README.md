@@ -33,8 +33,9 @@ to GDS, and its sign-off run ends SIGNOFF OPEN with 26 checks passed and only
 its die-area goal open (run 29). The port's detailed route was at one
 violation after 40 rounds (run 28), and in a second run it held the same
 short from round 20 to 40 (run 32). The route stage now mirrors the cell at a
-held marker and routes again; its rerun was under way when this landed, so
-the port's ECO and sign-off are still to come. The top's register block is
+held marker and routes again, but the short stayed where it was; the
+stage's rerun was in its last attempt when this landed, so the port's ECO
+and sign-off are still to come. The top's register block is
 now split between the bands over the two port columns and the top crosses
 the partitions on M7: its global route ends at 1,007 overflow after 50
 rounds, against 8,120 in run 27, with setup at −1,713 ps before repair
@@ -150,8 +151,8 @@ Open, and listed in `signoff/pending` where a check judges them:
 - The port's detailed route, ECO, extraction, GDS and sign-off run on its
   new floorplan. Its detailed route holds one M2 short among the control-pin
   buffers at the foot of the east edge beside a power via stack (runs 28 and
-  32); mirroring the nearest cell moved it but did not clear it in 17
-  rounds. Its pending rows still describe sign-off run 19 of the old
+  32); mirroring the nearest cell left it where it was, so the mirror
+  step's second attempt, which picks the same cell, cannot clear it either. Its pending rows still describe sign-off run 19 of the old
   floorplan.
 - Release 1.0: the hand-off views of the port and the top wait for
   their final databases, and release 1.0 has not been run.
