@@ -47,9 +47,9 @@ The figures below come from the flow of commit `ef9dec4` (runs 23 to 29,
 `runs/fourth-floorplan.rst`) and, for the top's runs 30 and 31, of commit
 `15ec859` (`runs/top-floorplan.rst`), except where a row names run 22, the
 last full sign-off of the top (`runs/third-route.rst`, `runs/signoff.csv`). `.ci/run`
-passed on commit `760703f` in 15 minutes; the commit after it changes this
-paragraph only. A `make signoff` from an empty build folder has
-not been run in one go.
+passed on commit `9e8e6a5` in 14 minutes on a clean clone; the commits after
+it change only the run records and this README. A `make signoff` from an
+empty build folder has not been run in one go.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
