@@ -276,7 +276,17 @@ most. Its rerun came to the same single short in round 24, and 12 rounds
 after mirroring ``_8775_`` the short stood at the same place, so the cell's
 pins are not its cause. The second attempt picks the same cell again and
 only mirrors it back, a weakness of the step: it should take the next cell
-of the two nets instead, or the corner should hold fewer cells. The output of the run is in the make log; its ``route.log`` was cut
+of the two nets instead, or the corner should hold fewer cells. The stage
+saved the route with that one short after 9,194 s. On its extraction, before
+the ECO, setup stood at −7.4 ps (TNS −19.6 ps) at SS and hold at +6.7 ps at
+FF. The ECO was routing its 19 changed cells when this record was written.
+
+.. code-block:: text
+
+   rbr_port, run 32 rerun
+   violation type: Short  srcs: net:_4822_ net:net1707
+     bbox = (85.7110, 1.1160) - (85.7750, 1.1340) on Layer M2
+   5_2_before_eco: setup WNS -7.4 ps TNS -19.6 ps (slow), hold WNS 6.7 ps (fast) The output of the run is in the make log; its ``route.log`` was cut
 short when a second make, started by mistake for the top's picture, began
 the same stage and was stopped.
 

@@ -365,10 +365,10 @@ placed instance, taps included. A record of each run is beside this table.
      - top floorplan on the new partitions
    * - 32
      - ``rbr_port``
-     - detailed route of run 26 with a mirror step
-     - 
-     - 
-     - 
+     - detailed route of run 26 with a mirror step, extraction
+     - −7.4 before the ECO
+     - −19.6
+     - +6.7 before the ECO
      - 
      - 1 after 40 rounds, 2 after 17 more rounds with ``_8775_`` mirrored, stopped; rerun 1 after 24 rounds and still 1 after 12 more
      - 

@@ -33,9 +33,10 @@ to GDS, and its sign-off run ends SIGNOFF OPEN with 26 checks passed and only
 its die-area goal open (run 29). The port's detailed route was at one
 violation after 40 rounds (run 28), and in a second run it held the same
 short from round 20 to 40 (run 32). The route stage now mirrors the cell at a
-held marker and routes again, but the short stayed where it was; the
-stage's rerun was in its last attempt when this landed, so the port's ECO
-and sign-off are still to come. The top's register block is
+held marker and routes again, but the short stayed where it was. The route
+is saved with that one short, and on its extraction setup stands at −7.4 ps
+and hold at +6.7 ps before the ECO (run 32); the ECO was running when this
+landed, so the port's GDS and sign-off are still to come. The top's register block is
 now split between the bands over the two port columns and the top crosses
 the partitions on M7: its global route ends at 1,007 overflow after 50
 rounds, against 8,120 in run 27, with setup at −1,713 ps before repair
