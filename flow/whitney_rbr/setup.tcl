@@ -2,6 +2,28 @@
 
 source $flow_dir/lib/strip.tcl
 
+# End margins and north band of the top. With the strip's 15.024 um margins
+# and 25.488 um band, each band carried about 430 long wires over the
+# register block's own wiring on ~750 M4/M6 tracks, and 228 nets detoured
+# on M2 and M3 at global route (run 31, setup -1,713 ps before repair).
+# Margins of 10.2 um and a 30.48 um band keep the die within its goal and
+# left no overflow in the bands after three rounds (run 33). Only the top
+# uses these figures, so they are set here and the columns, rows and die
+# that depend on them are derived again; the partitions read the strip's
+# sizes alone.
+set west_margin 10.2
+set north_band 30.48
+set die_height [expr {$band_y + $north_band}]
+set west_port_x $west_margin
+set switch_x [expr {$west_port_x + $port_width + $station_channel}]
+set east_port_x [snap_up [expr {$switch_x + $switch_width + $station_channel}] 0.048 \
+  [expr {fmod(0.024 - fmod($port_width, 0.048) + 0.048, 0.048)}]]
+set die_width [expr {$east_port_x + $port_width + $west_margin}]
+foreach {instance x} [list u_port_gcw $west_port_x u_port_gccw $east_port_x u_port_lcw $west_port_x \
+    u_port_lccw $east_port_x u_switch $switch_x] {
+  dict set contexts $instance [lreplace [dict get $contexts $instance] 0 0 $x]
+}
+
 # Outline
 set die_area [list 0 0 $die_width $die_height]
 set core_margin 0.54
@@ -79,3 +101,297 @@ proc chain_lengths {partition} {
   return $lengths
 }
 set scan_stitching [list stitch_top_chains [chain_lengths rbr_port] [chain_lengths rbr_switch]]
+
+# Clock entries of the partitions. The tree builder hung the partitions on a
+# macro tree of its own with chains of delay buffers that it sized from its
+# own wire estimate: in run 33 the east ports' clock pins arrived at 212 ps
+# and the west ports' at 265 to 291 ps on global routes (a partition's
+# registers are clocked its view's insertion delay later), and 39 delay
+# buffers put about 190 ps at the root of the register tree to match. Once
+# the tree is built, each partition gets a buffer of its own beside its clock
+# pin, fed from the tree's root, and delay buffers ahead of it until its
+# registers are clocked together with the latest partition's or with the
+# register tree stripped of its delay chain, whichever is later. The clock
+# tree stage then strips the register tree's chain to that target. The
+# partitions share the clock tree stage's script, so the top attaches this
+# step to the tree builder's return here, in its own settings.
+set partition_clock_buffer BUFx12f_ASAP7_75t_L
+set partition_clock_tolerance 8e-12
+
+proc liberty_insertion {file} {
+  set channel [open $file]
+  set view [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $view -> value]} {
+    error "$file has no max_clock_tree_path"
+  }
+  return [expr {$value * 1e-12}]
+}
+
+proc slow_clock_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+}
+
+proc tree_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc tree_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Place a new buffer at x y (um) on the input net, driving a new net
+proc add_clock_buffer {name input x y} {
+  global partition_clock_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $partition_clock_buffer]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block clknet_[string range $name 7 end]]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A point 1.5 um outside the partition edge that holds its clock pin
+proc beside_clock_pin {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin [[$inst findITerm clk] getBBox]
+  set box [$inst getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set distances [dict create \
+    west [expr {$x - [$box xMin] / double($dbu)}] east [expr {[$box xMax] / double($dbu) - $x}] \
+    south [expr {$y - [$box yMin] / double($dbu)}] north [expr {[$box yMax] / double($dbu) - $y}]]
+  set side [lindex [lsort -stride 2 -index 1 -real $distances] 0]
+  switch $side {
+    west  { return [list [expr {[$box xMin] / double($dbu) - 1.5}] $y] }
+    east  { return [list [expr {[$box xMax] / double($dbu) + 1.5}] $y] }
+    south { return [list $x [expr {[$box yMin] / double($dbu) - 1.5}]] }
+    north { return [list $x [expr {[$box yMax] / double($dbu) + 1.5}]] }
+  }
+}
+
+proc balance_partition_clocks {args} {
+  global partition_dir partition_clock_tolerance
+  set block [ord::get_db_block]
+  set root [$block findInst clkbuf_0_clk]
+  set register_root [$block findInst clkbuf_regs_0_clk]
+  if {$root eq "NULL" || $register_root eq "NULL"} {
+    error "the clock tree has no root clkbuf_0_clk or no register tree root clkbuf_regs_0_clk"
+  }
+  set root_net [tree_output_net $root]
+
+  # Move each partition's clock pin onto an entry buffer fed from the root
+  set partitions {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeregfile* [$master getName]]} continue
+    set name [$inst getName]
+    [$inst findITerm clk] disconnect
+    lassign [beside_clock_pin $inst] x y
+    set entry [add_clock_buffer clkbuf_entry_$name $root_net $x $y]
+    [$inst findITerm clk] connect [tree_output_net $entry]
+    dict set partitions $name [list $entry [liberty_insertion $partition_dir/[$master getName]/[$master getName]_slow.lib] $x $y]
+  }
+
+  # Remove the tree's buffers that are left without loads but the tree
+  # builder's dummy loads (clkload*), and those dummy loads
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      if {![string match {clkbuf_*} [$inst getName]] && ![string match {delaybuf_*} [$inst getName]]} continue
+      if {$inst eq $root} continue
+      set net [tree_output_net $inst]
+      if {$net eq "NULL"} {
+        lappend idle $inst {}
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} continue
+      set dummies {}
+      set loaded 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
+        } else {
+          set loaded 1
+        }
+      }
+      if {!$loaded} {
+        lappend idle $inst $dummies
+      }
+    }
+    if {[llength $idle] == 0} break
+    foreach {inst dummies} $idle {
+      set net [tree_output_net $inst]
+      foreach dummy $dummies {
+        odb::dbInst_destroy $dummy
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  log_step "partitions on entry buffers beside their clock pins, $removed idle tree buffers removed"
+
+  # Time with the tree
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # The register tree without its delay chain
+  set head $register_root
+  while {1} {
+    set driver [tree_net_driver [[$head findITerm A] getNet]]
+    if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
+    set head $driver
+  }
+  set chain_delay [expr {[slow_clock_arrival [$register_root getName]/A] - [slow_clock_arrival [$head getName]/A]}]
+  set register_mean [tree_sink_arrival [register_tree_instances $register_root]]
+  set register_bare [expr {$register_mean - $chain_delay}]
+
+  # Target: the latest partition, or the bare register tree
+  set target $register_bare
+  dict for {name entry} $partitions {
+    lassign $entry buffer insertion
+    set target [expr {max($target, [slow_clock_arrival $name/clk] + $insertion)}]
+  }
+  log_step [format "partition clock target %.1f ps (register tree %.1f ps without its %.1f ps delay chain)" \
+    [expr {$target * 1e12}] [expr {$register_bare * 1e12}] [expr {$chain_delay * 1e12}]]
+
+  # Bring the clock gates' registers to the target. The tree builder delayed
+  # each gate's branch by a chain of delay buffers to meet the partitions
+  # where it had placed them: with the partitions on their entries, the eject
+  # stations' gated registers were clocked up to 143 ps after the rest (run
+  # 34 trial). Move a late gate's clock input up the tree, one buffer at a
+  # time, and remove a buffer that is left without loads; put delay buffers
+  # ahead of an early gate.
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gate_sinks [register_tree_instances $gate]
+    set moves 0
+    while {[tree_sink_arrival $gate_sinks] - $target > $partition_clock_tolerance} {
+      set clock_pin [$gate findITerm CLK]
+      set input [$clock_pin getNet]
+      set driver [tree_net_driver $input]
+      if {$driver eq "" || $driver eq $root || (![string match delaybuf_* [$driver getName]] \
+          && ![string match clkbuf_* [$driver getName]])} break
+      $clock_pin disconnect
+      $clock_pin connect [[$driver findITerm A] getNet]
+      if {[llength [$input getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $input
+      }
+      incr moves
+      estimate_parasitics -placement
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set dbu [$block getDbUnitsPerMicron]
+    while {$target - [tree_sink_arrival $gate_sinks] > $partition_clock_tolerance} {
+      set clock_pin [$gate findITerm CLK]
+      set delay [add_clock_buffer clkbuf_delay_[string map {\\ {} [ _ ] _ . _} [$gate getName]]_$moves \
+        [$clock_pin getNet] [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+      $clock_pin disconnect
+      $clock_pin connect [tree_output_net $delay]
+      incr moves -1
+      if {$moves < -40} {
+        error "[$gate getName]: 40 delay buffers do not reach the clock target"
+      }
+      estimate_parasitics -placement
+    }
+    log_step [format "%s: %+d buffers off its chain, registers clocked at %.1f ps" \
+      [$gate getName] $moves [expr {[tree_sink_arrival $gate_sinks] * 1e12}]]
+  }
+
+  # Delay each partition up to the target
+  dict for {name entry} $partitions {
+    lassign $entry buffer insertion x y
+    set count 0
+    while {[slow_clock_arrival $name/clk] + $insertion < $target - $partition_clock_tolerance} {
+      set input [[$buffer findITerm A] getNet]
+      set delay [add_clock_buffer clkbuf_delay_${name}_$count $input $x $y]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [tree_output_net $delay]
+      incr count
+      if {$count > 40} {
+        error "$name: 40 delay buffers do not reach the clock target"
+      }
+      estimate_parasitics -placement
+    }
+    log_step [format "%s: %d delay buffers, registers clocked at %.1f ps" $name $count \
+      [expr {([slow_clock_arrival $name/clk] + $insertion) * 1e12}]]
+  }
+}
+
+# Mean slow-corner clock arrival of the registers named in a dictionary
+proc tree_sink_arrival {sinks} {
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {[dict exists $sinks [get_full_name [$pin instance]]]} {
+      set total [expr {$total + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no register clock arrival among [dict size $sinks] tree sinks"
+  }
+  return [expr {$total / $count}]
+}
+
+# Take a buffer out of the tree, its loads onto its input net
+proc remove_tree_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [tree_output_net $inst]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Names of the instances under a tree root, as the timer gives them
+proc register_tree_instances {root} {
+  set sinks [dict create]
+  set nets [list [tree_output_net $root]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} {
+        lappend nets [tree_output_net $inst]
+      } else {
+        dict set sinks [string map {\\ {}} [$inst getName]] 1
+      }
+    }
+  }
+  return $sinks
+}
+
+if {[llength [info commands clock_tree_synthesis]] > 0} {
+  trace add execution clock_tree_synthesis leave balance_partition_clocks
+}
