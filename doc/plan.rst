@@ -256,6 +256,21 @@ mean arrival at the slow corner is half a buffer (10 ps) or more later than
 the gated registers' mean in a partition, or than the partitions' registers'
 mean (clock pin arrival plus the view's insertion delay) at the top.
 
+At the top the tree builder also hangs the partitions on a macro tree of its
+own, with delay chains sized from its own wire estimate. On the trial tree of
+the taller band (Port sign-off and the top's clock entries, in ``runs/``) the
+east ports' registers were clocked about 80 ps before the west ports' and
+94 ps before the switch's, and 39 delay buffers stood in the tree. Once the
+tree is built, the top therefore moves each partition's clock pin onto an
+entry buffer beside it, fed from the tree's root, and adds delay buffers
+ahead of that entry until the partition's registers (clock pin arrival plus
+the view's insertion delay, slow corner) meet a common target: the latest
+partition, or the register tree without its delay chain, whichever is later.
+Each clock gate's branch is moved up the tree, one buffer at a time, or
+delayed, to the same target, and the register tree's chain is then stripped
+to it as above. On the trial this clocked every group of registers at 329
+to 338 ps, against about 490 ps before.
+
 Scan
 ----
 
@@ -311,7 +326,7 @@ channel, halfway between their control pins.
      - 44.064
      - 66.150
    * - West and east margins
-     - 15.036
+     - 10.176
      -
    * - Station channels
      - 10.032
@@ -321,10 +336,10 @@ channel, halfway between their control pins.
      - 4.056 (and the grid snap)
    * - North band
      -
-     - 25.488
+     - 30.480
    * - ``whitney_rbr`` die
-     - 278.244
-     - 132.774
+     - 268.536
+     - 137.766
 
 Inside the port, the SRAM line runs along the north edge over the pass
 path, which runs along the south edge from the ring input to the switch-side
@@ -381,7 +396,17 @@ channel, so no wire runs along the channel from one port column to the other.
 The east configuration copy is fed through buffers fixed at the head of the
 east station channel, and each tied partition pin has a tie cell of its own.
 
-The strip comes to 2.1:1 against about 6:1 in the specification, for two
+Each band carries about 430 long horizontal wires, 285 of its return path
+and the write data, count enable, read words and configuration nets between
+the bands, over the register block's own wiring. At 25.5 um the bands' M4 and
+M6 were full, and 228 nets detoured on M2 and M3 at global route. With end
+margins of 10.176 um (212 M5 pitches, so that the west contexts' pins stay
+on the top's tracks), which still hold a local ring input's 285 pins on M3,
+M5 and M7, the band grows to 30.48 um within the die-area goal, and the top
+routed globally without overflow at margins of 10.2 um (runs 33 and 35). The partitions do not
+read the margins or the band, so the top sets them in its own settings.
+
+The strip comes to 1.95:1 against about 6:1 in the specification, for two
 reasons. In two rows its height is set by the upright 28 um SRAMs with the
 pass path under them. In one row, an outer port's request wire would run some
 150 um through the band (about 90 ps), which the two-cycle decision cannot
@@ -567,8 +592,8 @@ need 4,481 um2 of core, and the switch's 1,046 um2 at 50% need 2,093.
      - 37.8%
    * - ``whitney_rbr``
      - 37,000
-     - 278.232 x 132.774
-     - 36,942
+     - 268.536 x 137.766
+     - 36,995
      -
 
 The switch misses its goal: at 50% its crossbar does not route globally

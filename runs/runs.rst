@@ -385,3 +385,25 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 36,999 die
      - top floorplan on the new partitions
+   * - 34
+     - ``rbr_port``
+     - ECO of run 32's route, GDS and sign-off run
+     - −1.8 (sign-off)
+     - −5.0
+     - +5.1 at FF (sign-off)
+     - 
+     - 0
+     - 11,115
+     - 4,696 die, 60.3 mW, 0.569% IR
+     - fifth pass
+   * - 35
+     - ``whitney_rbr``
+     - trials: 50-round global route of run 33, partition clock entries through the tree
+     - −125.2 at global route (run 33 tree), +4.1 after the new tree
+     - 0.0 after the tree
+     - −17.3 after the tree
+     - 0 after 15 rounds
+     - 
+     - 
+     - 36,998 die
+     - fifth pass

@@ -6,12 +6,14 @@ source $flow_dir/lib/strip.tcl
 # and 25.488 um band, each band carried about 430 long wires over the
 # register block's own wiring on ~750 M4/M6 tracks, and 228 nets detoured
 # on M2 and M3 at global route (run 31, setup -1,713 ps before repair).
-# Margins of 10.2 um and a 30.48 um band keep the die within its goal and
-# left no overflow in the bands after three rounds (run 33). Only the top
+# Margins of 10.176 um and a 30.48 um band keep the die within its goal, and
+# at margins of 10.2 um the top routed globally without overflow (runs 33
+# and 35). The west margin is 212 M5 pitches of 0.048 um, so that the M5
+# pins of the west contexts stay on the top's tracks (DR-20). Only the top
 # uses these figures, so they are set here and the columns, rows and die
 # that depend on them are derived again; the partitions read the strip's
 # sizes alone.
-set west_margin 10.2
+set west_margin 10.176
 set north_band 30.48
 set die_height [expr {$band_y + $north_band}]
 set west_port_x $west_margin

@@ -1,0 +1,93 @@
+Port sign-off and the top's clock entries
+=========================================
+
+Runs 34 to 36, on the flow of ``8ed97a6`` for the top and of ``08fa6d8`` for
+the port.
+
+Port ECO and sign-off (run 34)
+------------------------------
+
+The ECO stage (``make gds-rbr_port``, 8 threads) took the saved route of run
+32 with its one held short. Its repair changed 19 cells, and its detailed
+route began from 457 violations in the first round, came to 63 in the
+second and to none in the rounds that followed, the short at (85.71,
+1.12) um included. The stage took 1,571 s. The final report read setup
++1.8 ps at SS and hold +6.3 ps at FF.
+
+The sign-off command on it (``signoff run signoff/rbr_port.toml -j 4
+--record``) passes every check but two: setup misses by 1.8 ps at SS on five
+endpoints from ``pass_clear``, and the static drop is 0.569% against 0.5% at
+the middle SRAM of the row. The clock check, which failed in run 19 (125 ps
+of slew on a leaf of the write-gate tree, 67.5 ps of port skew), passes, so
+its pending row is removed; the slack and IR rows now describe this run.
+
+.. code-block:: text
+
+   OPEN  slack   setup/func/SS: -0.001841 ns, pass_clear to ring_out_flit[278]$_DFF_P_/D;
+                 5 of 5196 endpoints miss, by 0.005019 ns in all
+                 hold/func/FF: +0.005102 ns
+   PASS  clocks  port skew 11.4 ps at SS, clock slew 41.2 ps
+   OPEN  ir      drop/VDD: 0.56429 %, drop/VSS: 0.56929 % (at most 0.5),
+                 3.98 mV at u_queue.u_sram3.u_macro (46.016, 36.384)
+   PASS  drc     0 violations
+   PASS  goals   die_area_um2: 4695.6 (at most 4800)
+   SIGNOFF FAIL rbr_port (not signed off): 25 passed; failed: clocks; open: ir, slack
+
+The only failure is the pending row of the clock check, which no longer
+fails. The port has 11,115 placed cells (64.6% of the core), draws 60.3 mW
+on the workload run (49.5 mW in its five SRAMs) and its registers' mean clock
+arrival is 239 ps at SS. A further ECO round for the 1.8 ps would change the
+port's views after the top had been started on them, so the port stays as it
+is for the top's run 36.
+
+Top trials (run 35)
+-------------------
+
+Scratch runs on the port views of run 26 and the switch of run 29, with the
+end margins and band of run 33.
+
+- The 50-round global route of run 33's tree came to zero overflow after 15
+  rounds in 4.5 minutes (272 s). The M7 overflow at the north ports' edges
+  in three rounds was only the router's first placement of the wires across
+  those edges; a database without the ports' M6 ring, and one without the
+  top's M6 obstructions, gave the same three-round figures, so neither is
+  its cause. Setup on the route was -125.2 ps, on paths from
+  ``count_enable`` through the carry-in of the counters' shared write adder
+  (an OR of all 40 increments) into the east band's counters.
+- The tree builder put the partitions on a macro tree of its own: the east
+  ports' clock pins arrived at 212 ps and the west ports' at 265 and 291 ps
+  on global routes, the switch's at 331 ps, and 39 delay buffers stood in
+  the tree. With a partition's view adding 199 ps (port) or 174 ps (switch),
+  the east ports' registers were clocked about 80 ps before the west ports'
+  and 94 ps before the switch's.
+- The top now gives each partition an entry buffer beside its clock pin, fed
+  from the tree's root, and delay buffers up to a common target: the latest
+  partition, or the register tree without its delay chain. It then moves
+  each clock gate's branch up the tree, or delays it, to the same target, and
+  the clock tree stage strips the register tree's chain to it. On the RTL of
+  ``8ed97a6`` the four ports' registers came to 333.9 to 336.0 ps, the
+  switch's to 328.8 ps, the stations' gated registers to 330.2 to 337.8 ps
+  and the register tree to 329.2 ps, against about 490 ps before. After the
+  tree's repair, setup stood at +4.1 ps and hold at -17.3 ps at FF, from
+  ``ahb_haddr[5]`` into ``u_regs.data_counter_index[3]``, whose register is
+  clocked 16 ps after the registers' mean arrival from which the AHB-Lite
+  input budget counts.
+
+.. code-block:: text
+
+   partition clock target 336.0 ps (register tree 239.0 ps without its 260.2 ps delay chain)
+   g_eject[0].u_station.u_data_gate.u_icg: +8 buffers off its chain, registers clocked at 336.9 ps
+   g_eject[1].u_station.u_data_gate.u_icg: +10 buffers off its chain, registers clocked at 337.8 ps
+   g_eject[3].u_station.u_data_gate.u_icg: -2 buffers off its chain, registers clocked at 330.8 ps
+   u_port_gcw: 0 delay buffers, registers clocked at 335.7 ps
+   u_switch: 2 delay buffers, registers clocked at 328.8 ps
+   register tree at 329.2 ps, target 333.7 ps, 4 delay buffers on its root
+   4_cts: setup WNS 4.1 ps TNS 0.0 ps (slow), hold WNS -17.3 ps (fast)
+
+The counters' shared write adder was replaced in the RTL by a per-counter
+choice between the written value and its successor (``rbr_event_counters``):
+at most one counter is written at a time, so each written counter's own
+increment decides. ``yosys`` (``equiv_make``, ``equiv_simple -seq 5``,
+``equiv_induct``) proved all 2,420 outputs of the new module equal to the old
+one, and the function checks (lock, design, bench, coverage, mutants) pass
+on it.
