@@ -31,7 +31,7 @@ the budgets in this guide are given for R0 only.
    * - Item
      - Value
    * - Outline
-     - 278.232 x 132.774 um (36,942 um2), origin at the south-west corner
+     - 268.536 x 137.766 um (36,995 um2), origin at the south-west corner
    * - Die-area goal
      - 37,000 um2
    * - Signal routing
@@ -75,9 +75,9 @@ supply pads (see `Power`_).
      - 0.016
      - 0.064
 
-The block places its five partitions as follows (floorplan of run 27). The
+The block places its five partitions as follows (floorplan of run 36). The
 five SRAMs of a port stand in one line along the port's edge away from the
-middle channel, and the north band above the ports, 25.488 um tall, carries
+middle channel, and the north band above the ports, 30.48 um tall, carries
 the global return paths and the register block.
 
 .. list-table::
@@ -91,27 +91,27 @@ the global return paths and the register block.
    * - ``u_port_gcw``
      - ``rbr_port``
      - R0
-     - 15.024, 56.256
+     - 10.176, 56.256
      - 92.016 x 51.030
    * - ``u_port_gccw``
      - ``rbr_port``
      - MY
-     - 171.192, 56.256
+     - 166.344, 56.256
      - 92.016 x 51.030
    * - ``u_port_lcw``
      - ``rbr_port``
      - MX
-     - 15.024, 1.170
+     - 10.176, 1.170
      - 92.016 x 51.030
    * - ``u_port_lccw``
      - ``rbr_port``
      - R180
-     - 171.192, 1.170
+     - 166.344, 1.170
      - 92.016 x 51.030
    * - ``u_switch``
      - ``rbr_switch``
      - R0
-     - 117.072, 21.312
+     - 112.224, 21.312
      - 44.064 x 66.150
 
 The sixteen instances

@@ -32,18 +32,21 @@ module rbr_event_counters
   // shows an event one cycle after its counter counts it. Let a write or a
   // clear keep the event counted at its own edge, so that this delay is the
   // same for every event. At most one counter is written at a time, so the
-  // written counter takes the written value plus its own increment. Each
-  // counter selects between the written value and its successor by its own
-  // increment: a single carry-in taken from all 40 increments made one path
-  // from the enable through every port's events to every counter, which
-  // crossed both halves of the register block (run 33, -125 ps at global
-  // route).
+  // written value's carry-in comes from the increments of the written port's
+  // counters alone. Each port has its own adder beside its counters: one
+  // adder with a carry-in from all 40 increments made one path from the
+  // enable through every port's events to every counter, across both halves
+  // of the register block (run 33, -125 ps at global route).
   logic [31:0] count [COUNTERS];
   logic [COUNTERS-1:0] increment;
-  logic [31:0] written_plus_one;
+  logic [31:0] written_next [PORTS];
 
   assign increment = count_enable ? event_pulse : '0;
-  assign written_plus_one = write_data + 32'd1;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_write
+    assign written_next[p] = write_data
+      + 32'(|(write_select[p*N_EVENTS +: N_EVENTS] & increment[p*N_EVENTS +: N_EVENTS]));
+  end
 
   // count the events
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
@@ -51,7 +54,7 @@ module rbr_event_counters
       if (!reset_n)
         count[index] <= '0;
       else if (write_select[index])
-        count[index] <= increment[index] ? written_plus_one : write_data;
+        count[index] <= written_next[index / N_EVENTS];
       else if (clear)
         count[index] <= 32'(increment[index]);
       else if (increment[index])
