@@ -798,7 +798,7 @@ strap, the pads of each rail are 30 um apart, and VDD and VSS are staggered
 by 15 um. That bump pitch is a requirement on the chip (Whitney-RBR
 implementation plan, Power grid). The settings are in
 ``flow/whitney_rbr/setup.tcl`` and ``flow/lib/pdn.tcl``, and the positions
-below are those of the floorplan of run 27, relative to the block's origin.
+below are those of the floorplan of run 36, relative to the block's origin.
 
 .. list-table::
    :header-rows: 1
@@ -815,7 +815,7 @@ below are those of the floorplan of run 27, relative to the block's origin.
    * - VSS
      - 32
      - Eight, the first from x 26.54 to 38.54 and one every 30 um, from
-       y 1.54 to 129.54
+       y 1.54 to 135.54
      - x = 32.54 + 30\ *i* for *i* from 0 to 7, at y = 15, 45, 75 and 105
 
 Under M9, M8 carries 2 um straps at a 6 um pitch for each rail, and the top's

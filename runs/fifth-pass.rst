@@ -84,10 +84,17 @@ end margins and band of run 33.
    register tree at 329.2 ps, target 333.7 ps, 4 delay buffers on its root
    4_cts: setup WNS 4.1 ps TNS 0.0 ps (slow), hold WNS -17.3 ps (fast)
 
-The counters' shared write adder was replaced in the RTL by a per-counter
-choice between the written value and its successor (``rbr_event_counters``):
-at most one counter is written at a time, so each written counter's own
-increment decides. ``yosys`` (``equiv_make``, ``equiv_simple -seq 5``,
-``equiv_induct``) proved all 2,420 outputs of the new module equal to the old
-one, and the function checks (lock, design, bench, coverage, mutants) pass
-on it.
+The counters' shared write adder was first replaced in the RTL by a
+per-counter choice between the written value and its successor
+(``8ed97a6``): at most one counter is written at a time, so each written
+counter's own increment decides. That sent both 32-bit values to all 40
+counters. In the flow (the first start of run 36) the top had 17,848 cells
+after the tree against 14,394 in run 33, and a three-round global route of
+that tree read 7,420 overflow against 1,551, with M4 and M6 at 49% and 53%
+of their resources over the bands' inner ends. The run was stopped in its
+global route. Each port now has its own write adder beside its counters,
+with the carry-in from its own ten increments (``6faf417``), so the write
+data crosses the band once, as before. ``yosys`` (``equiv_make``,
+``equiv_simple -seq 5``, ``equiv_induct``) proved all 2,420 outputs of each
+version equal to the RTL before ``8ed97a6``, and the function checks (lock,
+design, bench, coverage, mutants) passed on the first version.
