@@ -3,18 +3,18 @@ rbr_port,bench_port_payload_gbps,272
 rbr_port,bench_through_latency_cycles,3
 rbr_port,bench_transfer_flits_per_cycle,4
 rbr_port,bench_transfer_latency_cycles,10
-rbr_port,cell_area_um2,1870.96
-rbr_port,core_area_um2,6011.98
-rbr_port,die_area_um2,6215.62
+rbr_port,cell_area_um2,1723.85
+rbr_port,core_area_um2,4520.67
+rbr_port,die_area_um2,4695.58
 rbr_port,excepted_endpoints,0
 rbr_port,exceptions,2
-rbr_port,hold_slack_ns,-0.011126
+rbr_port,hold_slack_ns,0.005102
 rbr_port,period_ns,0.941
-rbr_port,power_mw,60.78
-rbr_port,setup_slack_ns,0.001402
+rbr_port,power_mw,60.3248
+rbr_port,setup_slack_ns,-0.001841
 rbr_port,synth_cells,6397
 rbr_port,timed_endpoints,11586
-rbr_port,wire_length_um,128738
+rbr_port,wire_length_um,124150
 rbr_switch,bench_port_payload_gbps,272
 rbr_switch,bench_through_latency_cycles,3
 rbr_switch,bench_transfer_flits_per_cycle,4

@@ -99,8 +99,16 @@ set slots [pin_slots {M3 M5 M7} [expr {$die_width - $west_margin + 0.6}] [expr {
 place_edge_pins $inputs south [spread_slots $slots [llength $inputs]]
 
 # Place the north edge: clk at the middle, the AHB-Lite interface and irq
-# above the west port, where the register block sits, and the coordinator
-# wires, straps, reset and scan above the east port
+# around it, over the switch, and the coordinator wires, straps, reset and
+# scan above the east port. The address-phase read path runs from the
+# address pins to the read words of every port's counters, whose east half
+# sits in the east band. With the AHB-Lite pins above the west port (run 36)
+# that path reached some 200 um to the far east counters and was the worst
+# setup path, ahb_haddr[5] to u_regs.u_counters.port_word[71] at -48.9 ps
+# after the repair at global route. From the middle the farthest counters of
+# either band lie some 125 um away, and the pin stage of the write and the
+# read value of the west band's block sit at the band's east end, next to
+# the pins.
 proc bus {name width} {
   set pins {}
   for {set bit 0} {$bit < $width} {incr bit} {
@@ -113,10 +121,12 @@ set ahb [concat ahb_hsel [bus ahb_haddr 12] [bus ahb_htrans 2] ahb_hwrite [bus a
 set control [concat [bus ig_req 4] [bus ig_inhibit 4] rst_n por_n [bus strap_ring_id 3] strap_side \
   scan_en [bus scan_in 8] [bus scan_out 8]]
 set middle [expr {$die_width / 2}]
-place_edge_pins clk north [lrange [pin_slots M5 $middle [expr {$middle + 0.1}]] 0 0]
-foreach group [list $ahb $control] center [list [expr {$west_port_x + $port_width / 2}] [expr {$east_port_x + $port_width / 2}]] {
+set clk_slot [lindex [pin_slots M5 $middle [expr {$middle + 0.1}]] 0]
+place_edge_pins clk north [list $clk_slot]
+foreach group [list $ahb $control] center [list $middle [expr {$east_port_x + $port_width / 2}]] {
   set half_span [expr {0.192 * [llength $group]}]
   set slots [pin_slots {M5 M7} [expr {$center - $half_span}] [expr {$center + $half_span}] 4]
+  set slots [lsearch -all -inline -not -exact $slots $clk_slot]
   place_edge_pins $group north [spread_slots $slots [llength $group]]
 }
 check_pins_placed
