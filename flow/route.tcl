@@ -39,7 +39,12 @@ log_step "detailed route left $violations violations"
 # Where markers are left, mirror the nearest cell of their nets, take the
 # wires off around them and route again, twice at most. After run 32's
 # mirror the router came down to 2 violations in 10 rounds and held them.
-for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
+# A level's setup can set route_mirror_attempts to 0, and then leaves its
+# markers to the ECO stage's route.
+if {![info exists route_mirror_attempts]} {
+  set route_mirror_attempts 2
+}
+for {set attempt 1} {$violations > 0 && $attempt <= $route_mirror_attempts} {incr attempt} {
   set mirrored [mirror_cells_at_markers $report_dir/route_drc.rpt 1.0]
   if {$mirrored == 0} {
     break

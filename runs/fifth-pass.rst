@@ -98,3 +98,34 @@ data crosses the band once, as before. ``yosys`` (``equiv_make``,
 ``equiv_simple -seq 5``, ``equiv_induct``) proved all 2,420 outputs of each
 version equal to the RTL before ``8ed97a6``, and the function checks (lock,
 design, bench, coverage, mutants) passed on the first version.
+
+Top run 36
+----------
+
+The top on the port of run 34 and the switch of run 29 (``make -o
+build/rbr_switch/5_route.odb gds-whitney_rbr``, flow of ``6faf417``, 4
+threads, 8 in detailed routing).
+
+- Synthesis: 12,635 cells. After the tree 14,868 cells; the partitions'
+  registers were clocked at 342 to 350 ps at SS, the stations' gated
+  registers at 337 to 345 ps, against a target of 344.3 ps. Setup +0.9 ps,
+  hold +8.1 ps at FF after the tree's repair.
+- Global route without overflow. Setup read -95.5 ps before the repair and
+  -48.9 ps after it (TNS -769.7 ps), hold -18.4 ps at FF. The worst setup
+  path ran from ``ahb_haddr[5]`` to ``u_regs.u_counters.port_word[71]``,
+  the read word of port 1, whose counters sit in the east band, some 200 um
+  from the AHB-Lite pins above the west port; the worst hold paths ran from
+  ``count_enable`` into the counters.
+- Detailed route: 12,878, 3,390, 2,724, 196, 38, 20, 20 and 0 violations in
+  its rounds, 4,150 s. Setup on the extracted route before the ECO read
+  -72.7 ps (TNS -2,682.7 ps), hold -16.0 ps.
+- The scripted ECO changed 279 cells; its detailed route had begun from
+  1,359 violations when the machine was stopped, and the run ended there.
+  No final database, GDS or sign-off run of the top came of it, and its
+  build folder was lost with the machine. The scan chains of its placement
+  held 1,739 to 1,742 flops. Its grid had 36 VDD and 32 VSS bumps on M9
+  straps that ran from y 4.54 to 132.54 um (VDD) and 1.54 to 135.54 um
+  (VSS), each bump on its strap.
+
+The figures above were read from the run's logs during the run; its reports
+were lost with its build folder, so they are not quoted here.

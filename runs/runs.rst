@@ -407,3 +407,14 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 36,998 die
      - fifth pass
+   * - 36
+     - ``whitney_rbr``
+     - detailed route; stopped in the ECO's route with the machine
+     - −48.9 at global route, −72.7 before the ECO
+     - −769.7 at global route, −2,682.7 before the ECO
+     - −16.0 before the ECO
+     - 0
+     - 0 after 7 rounds
+     - 14,868 after the tree
+     - 36,995 die
+     - fifth pass

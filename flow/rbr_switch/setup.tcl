@@ -23,3 +23,10 @@ set place_density 0.60
 set placement_modes {-timing_driven -routability_driven}
 set feedthrough_ports {}
 set scan_stitching stitch_partition_chains
+
+# Leave the detailed route's last markers to the ECO stage's route. In run 37
+# the route held one M3 short between VDD and xout_flit[90] at the west edge
+# from its 15th round to its 24th, and the route after mirroring the output
+# buffer output2517 stopped with "checkConnectivity break, net xout_flit[90]"
+# and a segmentation fault in its second round.
+set route_mirror_attempts 0

@@ -143,6 +143,24 @@ check_pins_placed
 # each sits on the wires between its port's and the switch's pins across a
 # station channel.
 set block [ord::get_db_block]
+
+# Take synthesis's buffers out of the register block (about 1,560, most of
+# them BUFx2), so that the bands below are split on the logic's own loads and
+# the placer's repair builds each buffer tree where its loads lie. On the trial
+# top of the partitions' 4_cts views, a synthesis buffer of the read address
+# decode that fed both bands was placed at x 232 um and the address-phase
+# read path into the west read words ran from the pins at x 118 um east to it
+# and back west to x 47 um (-90.7 ps after the tree).
+set names {}
+foreach inst [$block getInsts] {
+  if {[string match u_regs.* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend names [$inst getName]
+  }
+}
+if {[llength $names] > 0} {
+  remove_buffers {*}$names
+}
+log_step "removed [llength $names] synthesis buffers of the register block"
 set dbu [$block getDbUnitsPerMicron]
 set band_top [expr {$die_height - $core_margin}]
 proc band_group {name x0 x1} {
@@ -242,22 +260,30 @@ foreach kind {counter word} pattern {{^u_regs\.event_q\\?\[} {^u_regs\.u_counter
   log_step "$decided of $total registers of kind $kind confirmed in their port by fan-in"
 }
 
-# Collect the east ports' registers, then every logic cell of the block whose
-# loads all lie in the east set
-set east [dict create]
+# Collect each band's registers, the east ports' in the east and the rest of
+# the block's in the west, then every logic cell of the block whose loads all
+# lie in one band's set. A cell whose loads lie in both bands, or that drives
+# a pin, joins neither group: in run 36 such cells, the read address decode
+# among them, were held in the west band and the address-phase read path ran
+# from the pins over the switch west to the decode's buffer at x 38 um and
+# back east to the east counters' read words at x 214 um (-17.1 ps after the
+# tree on the trial top of the partitions' 4_cts views).
+set sets [dict create east {} west {}]
 set block_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^(u_regs\.|obs_threshold|rtt_|ig_threshold|irq)} $name]} continue
   if {[dict exists $port_of $name] && [dict get $port_of $name] % 2 == 1} {
-    dict set east $name 1
+    dict set sets east $name 1
+  } elseif {[[$inst getMaster] isSequential]} {
+    dict set sets west $name 1
   } else {
     lappend block_cells $inst
   }
 }
-set east_registers [dict size $east]
-proc drives_only_east {inst} {
-  upvar 1 east east
+set east_registers [dict size [dict get $sets east]]
+set west_registers [dict size [dict get $sets west]]
+proc drives_only {inst members} {
   set loads 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -269,7 +295,7 @@ proc drives_only_east {inst} {
     foreach load [$net getITerms] {
       if {$load eq $iterm} continue
       incr loads
-      if {![dict exists $east [[$load getInst] getName]]} {
+      if {![dict exists $members [[$load getInst] getName]]} {
         return 0
       }
     }
@@ -280,8 +306,15 @@ for {set pass 0} {$pass < 40} {incr pass} {
   set added 0
   set remaining {}
   foreach inst $block_cells {
-    if {![[$inst getMaster] isSequential] && [drives_only_east $inst]} {
-      dict set east [$inst getName] 1
+    set band ""
+    foreach side {east west} {
+      if {[drives_only $inst [dict get $sets $side]]} {
+        set band $side
+        break
+      }
+    }
+    if {$band ne ""} {
+      dict set sets $band [$inst getName] 1
       incr added
     } else {
       lappend remaining $inst
@@ -290,13 +323,15 @@ for {set pass 0} {$pass < 40} {incr pass} {
   set block_cells $remaining
   if {$added == 0} break
 }
-foreach name [dict keys $east] {
+foreach name [dict keys [dict get $sets east]] {
   $east_group addInst [$block findInst $name]
 }
-foreach inst $block_cells {
-  $west_group addInst $inst
+foreach name [dict keys [dict get $sets west]] {
+  $west_group addInst [$block findInst $name]
 }
-log_step "north band west holds [llength [$west_group getInsts]] cells, east [llength [$east_group getInsts]] ($east_registers registers)"
+log_step "north band west holds [llength [$west_group getInsts]] cells ($west_registers registers),\
+  east [llength [$east_group getInsts]] ($east_registers registers); [llength $block_cells] cells\
+  that feed both bands or a pin are free"
 
 # Place each column's configuration copy in the middle channel, between the
 # control pins of its two ports, and fix it there. Left to the placer, the
@@ -430,9 +465,17 @@ foreach net [$block getNets] {
   if {[llength $east_pins] == 0 || $other == 0} continue
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $east_pins -buffer_name config_east_buffer_$split \
     -net_name config_east_net_$split
-  set inst [lindex [$block getInsts] end]
-  if {![string match "config_east_buffer_$split*" [$inst getName]]} {
-    error "the buffer for [$net getName] is not the last cell"
+  # Find the new buffer as the driver of the first east load. The list of
+  # cells reuses the places of removed cells, so it is not the last one.
+  lassign [split [lindex $east_pins 0] /] load_name load_pin
+  set inst "NULL"
+  foreach iterm [[[[$block findInst $load_name] findITerm $load_pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq "NULL" || ![string match "config_east_buffer_$split*" [$inst getName]]} {
+    error "no buffer config_east_buffer_$split drives [lindex $east_pins 0] after the split of [$net getName]"
   }
   place_on_row $inst $buffer_x [expr {$buffer_y + ($split % 8) * 270}]
   set buffer_x [expr {$buffer_x + ($split % 8 == 7 ? 540 : 0)}]
