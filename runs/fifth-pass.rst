@@ -129,3 +129,69 @@ threads, 8 in detailed routing).
 
 The figures above were read from the run's logs during the run; its reports
 were lost with its build folder, so they are not quoted here.
+
+Rebuild from an empty build folder (runs 37 and 38) and top trials
+-------------------------------------------------------------------
+
+The machine was replaced after run 36 and its build folder was lost, so
+every level was built again by ``make`` from the committed files (4
+threads, 8 in detailed routing).
+
+- Run 37, ``rbr_switch`` (flow of ``a02762e``, then ``8ca9924``): the
+  detailed route held one M3 short between VDD and ``xout_flit[90]`` at
+  the west edge from its 15th round to its 24th. The route after mirroring
+  the output buffer ``output2517`` stopped in its second round with
+  ``checkConnectivity break, net xout_flit[90]`` and a segmentation fault.
+  With ``route_mirror_attempts 0`` in the switch's setup the stage ended
+  with the marker (2,380 s), and the ECO's route cleared it (177, 52, ...,
+  0 violations, 1,433 s). Final report: setup +5.4 ps, hold +13.4 ps.
+  Sign-off (``signoff run signoff/rbr_switch.toml -j 4 --record``):
+  ``SIGNOFF OPEN rbr_switch (not signed off): 26 passed; open: goals``,
+  setup +7.6 ps at SS, hold +13.5 ps at FF, IR, DRC and clocks pass,
+  9.86 mW; the only open item is the die area, 2,914.8 against 2,350 um2.
+- Run 38, ``rbr_port`` (flow of ``a02762e``): synthesis to ECO from
+  nothing. The route held one M2 short through both mirror attempts
+  (3,671 s) and the ECO's route cleared it (40, 4, 1, 1, 0 violations,
+  652 s). The final report (setup +1.8 ps, hold +6.3 ps) and the sign-off
+  run gave run 34's figures exactly: setup -1.841 ps at SS on five
+  endpoints from ``pass_clear``, hold +5.1 ps, static drop 0.564% (VDD)
+  and 0.569% (VSS) at ``u_queue.u_sram3``; ``SIGNOFF OPEN rbr_port (not
+  signed off): 26 passed; open: ir, slack``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN rbr_switch (not signed off): 26 passed; open: goals
+   SIGNOFF OPEN rbr_port (not signed off): 26 passed; open: ir, slack
+
+Top trials on the partitions' 4_cts views (scratch build folder, not a
+sign-off basis, since a 4_cts view's clock latency differs from the routed
+partition's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - After the tree
+     - Global route, after repair
+     - Worst path, and why
+   * - AHB-Lite pins at the middle of the north edge (``a02762e``)
+     - −17.1 ps
+     - 
+     - ``ahb_haddr[3]`` to ``port_word[64]``: the decode's synthesis buffer
+       was held in the west band at x 38 um, the read word's logic at x 214 um
+   * - and the cells that feed both bands left free
+     - −90.7 ps
+     - −182.9 ps
+     - a synthesis buffer of the decode went to x 232 um, and the path to
+       the west read words ran east to it and back to x 47 um
+   * - and the register block's 1,560 synthesis buffers removed (``8ca9924``)
+     - +5.1 ps, hold +8.0 ps
+     - −27.8 ps (TNS −76.2 ps), hold −6.5 ps
+     - ``port_select[1]`` to ``ahb_hrdata[8]``, the data-phase merge of the
+       read words, with 101 ps in one OAI22 on a long wire
+
+Run 36, on the routed partitions, read +0.9 ps after the tree and -48.9 ps
+(TNS -769.7 ps) at global route. Changing the route stage for the switch
+reran the port's route as well (its checksum changed); the top's run 39
+began behind that rerun and had not reached its floorplan when this record
+was written.

@@ -418,3 +418,25 @@ placed instance, taps included. A record of each run is beside this table.
      - 14,868 after the tree
      - 36,995 die
      - fifth pass
+   * - 37
+     - ``rbr_switch``
+     - rebuilt from nothing; ECO, GDS and sign-off run
+     - +7.6 (sign-off)
+     - 0.0
+     - +13.5 at FF (sign-off)
+     - 
+     - 0 after the ECO
+     - 
+     - 2,915 die, 9.86 mW
+     - fifth pass
+   * - 38
+     - ``rbr_port``
+     - rebuilt from nothing; ECO, GDS and sign-off run, equal to run 34
+     - −1.8 (sign-off)
+     - −5.0
+     - +5.1 at FF (sign-off)
+     - 
+     - 0 after the ECO
+     - 11,115
+     - 4,696 die, 60.3 mW, 0.569% IR
+     - fifth pass

@@ -24,13 +24,13 @@ rbr_switch,core_area_um2,2768.86
 rbr_switch,die_area_um2,2914.83
 rbr_switch,excepted_endpoints,0
 rbr_switch,exceptions,2
-rbr_switch,hold_slack_ns,0.013452
+rbr_switch,hold_slack_ns,0.01345
 rbr_switch,period_ns,0.941
-rbr_switch,power_mw,9.85993
-rbr_switch,setup_slack_ns,0.005672
+rbr_switch,power_mw,9.85997
+rbr_switch,setup_slack_ns,0.007577
 rbr_switch,synth_cells,7722
 rbr_switch,timed_endpoints,7988
-rbr_switch,wire_length_um,139701
+rbr_switch,wire_length_um,139702
 whitney_rbr,bench_port_payload_gbps,272
 whitney_rbr,bench_through_latency_cycles,3
 whitney_rbr,bench_transfer_flits_per_cycle,4
