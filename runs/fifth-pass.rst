@@ -192,6 +192,21 @@ partition's):
 
 Run 36, on the routed partitions, read +0.9 ps after the tree and -48.9 ps
 (TNS -769.7 ps) at global route. Changing the route stage for the switch
-reran the port's route as well (its checksum changed); the top's run 39
-began behind that rerun and had not reached its floorplan when this record
-was written.
+reran the port's route as well (its checksum changed). The rerun wrote a
+database of the same content, so the port's ECO stage did not run again.
+
+Top run 39 (flow of ``8ca9924``, on the routed port of run 38 and the
+routed switch of run 37): partition clock target 344.1 ps; +4.3 ps setup
+and +8.0 ps hold after the tree; global route without overflow (19.65% of
+all resources); setup -114.5 ps before the repair and -28.0 ps after it
+(TNS -261.4 ps), hold -7.3 ps at FF, against -48.9 ps (TNS -769.7 ps) and
+-18.4 ps in run 36. Its detailed route was under way when this landing was
+made, and the landing's stop ends it.
+
+.. code-block:: text
+
+   5_1_repaired: setup WNS -28.0 ps TNS -261.4 ps (slow), hold WNS -7.3 ps (fast)
+   Startpoint: u_regs.u_counters.port_select[3]$_DFF_P_
+   Endpoint: ahb_hrdata[8] (output port clocked by clk)        -28.0 slack (VIOLATED)
+   Startpoint: ahb_haddr[5] (input port clocked by clk)
+   Endpoint: u_regs.u_counters.port_word[81]$_DFF_P_           -15.5 slack (VIOLATED)

@@ -440,3 +440,14 @@ placed instance, taps included. A record of each run is beside this table.
      - 11,115
      - 4,696 die, 60.3 mW, 0.569% IR
      - fifth pass
+   * - 39
+     - ``whitney_rbr``
+     - global route; stopped in detailed route by the landing
+     - −28.0 at global route
+     - −261.4 at global route
+     - −7.3 at global route
+     - 0
+     - 
+     - 
+     - 36,995 die
+     - fifth pass

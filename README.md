@@ -36,15 +36,17 @@ lands.
   +7.6 ps at SS, hold +13.5 ps at FF, static drop within 0.5%, DRC clean.
 - Top: not routed in this pass. Run 36 (flow of `6faf417`) routed without
   a violation (setup -72.7 ps before its ECO) and was cut off in the ECO's
-  route. Trials on the partitions' 4_cts views with the AHB-Lite pins at
-  the middle and the register block's synthesis buffers removed read
-  +5.1 ps after the tree and -27.8 ps (TNS -76.2 ps) after the repair at
-  global route, against -48.9 ps (TNS -769.7 ps) in run 36. Its sign-off
-  rows in `signoff/pending` still describe run 22.
+  route. Run 39 (flow of `8ca9924`, on the routed partitions of runs 37 and
+  38), with the AHB-Lite pins at the middle and the register block's
+  synthesis buffers removed, read +4.3 ps after the tree and, at global
+  route without overflow, -28.0 ps (TNS -261.4 ps) and hold -7.3 ps after
+  the repair, against -48.9 ps (TNS -769.7 ps) and -18.4 ps in run 36; its
+  detailed route was under way at this landing. The top's sign-off rows in
+  `signoff/pending` still describe run 22.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup −1.8 ps at SS, hold +5.1 ps at FF; switch: setup +7.6 ps, hold +13.5 ps; top: not yet routed (−27.8 ps at global route, trial) | sign-off runs 38, 37; top trial |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup −1.8 ps at SS, hold +5.1 ps at FF; switch: setup +7.6 ps, hold +13.5 ps; top: not yet routed (−28.0 ps at global route) | sign-off runs 38, 37; run 39 |
 | Clock, shift | 10 ns | port: setup +4.89 ns; switch: passes | sign-off runs 34/38, 37 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
@@ -79,10 +81,9 @@ Closed in this landing:
 Open, and listed in `signoff/pending` where a check judges them:
 
 - Top: routing, ECO, sign-off, flat timing, clock report and hand-off
-  views on the final partitions (run 39 was started behind the port's
-  reroute and did not finish in this landing). The data-phase read path
-  from `port_select` to `ahb_hrdata` is the worst path at the trial's
-  global route (−27.8 ps).
+  views on the final partitions (run 39 reached detailed routing). The
+  data-phase read path from `port_select` to `ahb_hrdata` is its worst
+  path at global route (−28.0 ps).
 - Port: setup −1.8 ps at SS and the static drop of 0.569% against 0.5%.
 - Switch: its die area (2,914.8 um2) and starting utilization (37.8%).
 - Release 1.0: `make signoff` from an empty build folder, then `signoff run
