@@ -62,39 +62,39 @@ module rbr_event_counters
     end
   end
 
-  // select the addressed event of every port
+  // Select the addressed event of the addressed port and zero the other
+  // ports' read words, so that the data phase merges the four words under
+  // one registered enable. The data-phase merge behind four registered port
+  // selects was the top's worst path (run 39, -28.0 ps at global route,
+  // port_select to ahb_hrdata).
+  logic [PORTS-1:0] port_hit;
   logic [31:0] port_next [PORTS];
   logic [31:0] port_word [PORTS];
+  logic read_valid;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
+      port_hit[port] = read_port == 2'(port);
       port_next[port] = '0;
       for (int event_index = 0; event_index < N_EVENTS; event_index++) begin
         port_next[port] = port_next[port]
-          | (count[port*N_EVENTS+event_index] & {32{read_event[event_index]}});
+          | (count[port*N_EVENTS+event_index] & {32{port_hit[port] && read_event[event_index]}});
       end
     end
   end
 
   always_ff @(posedge clk) begin
     port_word <= port_next;
+    read_valid <= read_enable;
   end
 
-  // select the addressed port
-  logic [PORTS-1:0] port_select;
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
-      port_select[port] <= read_enable && read_port == 2'(port);
-    end
-  end
-
-  // merge the port words, at most one is selected
+  // merge the port words, at most one is not zero
   always_comb begin
     read_data = '0;
     for (int port = 0; port < PORTS; port++) begin
-      read_data = read_data | (port_word[port] & {32{port_select[port]}});
+      read_data = read_data | port_word[port];
     end
+    read_data = read_data & {32{read_valid}};
   end
 
 endmodule
