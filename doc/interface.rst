@@ -514,8 +514,10 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high at a clock edge (NONSEQ or SEQ). Every access is a full 32-bit word,
 and ``ahb_hsize``, ``ahb_htrans[0]`` and address bits 1:0 are ignored. The
 registers decode address bits 11:2 in full. ``ahb_hrdata`` is defined only in
-the data phase of a read. A read of an address that holds no register returns
-0, and a write to it or to a read-only register is ignored, both with OKAY.
+the data phase of a read. In the first cycle of an ERROR response to a counter
+read, it shows the counter, so a counter read during reset shows 0. A read of
+an address that holds no register returns 0, and a write to it or to a
+read-only register is ignored, both with OKAY.
 
 Write timing
 ~~~~~~~~~~~~

@@ -268,6 +268,7 @@ module whitney_rbr_tb;
   logic [2:0] ahb_size;
   bit ahb_done [int];
   logic [31:0] ahb_rdata [int];
+  logic [31:0] ahb_wait_rdata [int];
   int ahb_edge [int];
   bit ahb_addr_pending;
   ahb_req_t ahb_addr_req;
@@ -705,6 +706,7 @@ module whitney_rbr_tb;
           fail($sformatf("AHB-Lite %s 0x%03h: not a two-cycle ERROR (waits %0d, hresp cycles %0d)",
                          ahb_data_req.write ? "write" : "read", ahb_data_req.addr, ahb_waits, ahb_error_cycles));
       end else begin
+        if (ahb_waits == 0) ahb_wait_rdata[ahb_data_req.serial] = ahb_hrdata;
         ahb_waits++;
         if (ahb_waits > 16) begin
           fail("AHB-Lite transfer stalled");
@@ -2213,6 +2215,59 @@ module whitney_rbr_tb;
       for (int e = 0; e < EVENTS; e++)
         expect_register(counter_address(p, e), 32'hFFFF_FFFF, 32'h0, $sformatf("COUNT_%0d_%0d after reset", p, e));
     progress("every register back at its reset value after rst_n");
+
+    // read counting counters in reset
+    for (int p = 0; p < PORTS; p++) begin
+      reset_count_case(p, 3);
+      reset_count_case(p, 4);
+    end
+    progress("no event counted in reset, at either edge that the last events reach the counters");
+  endtask
+
+  // The last events before reset reach the counters at edges 2 and 3, which
+  // must drop them. A counter read refused at edge 3 or 4 of reset shows the
+  // counter after edge 2 or 3 in the first ERROR cycle, so it must read 0.
+  task automatic reset_count_case(int port, int read_edge);
+    int id;
+    int sent;
+    int serial;
+    logic [31:0] first;
+    logic [31:0] data;
+
+    // hold a head behind ig_inhibit
+    inhibit_level[port] = 1'b1;
+    send((port + 2) % PORTS, KIND_EJECT, port, -1, -1, -1, 1'b0, id, sent);
+    step(30);
+    ahb_read(counter_address(port, EVENT_INHIBITED), first);
+    ahb_read(counter_address(port, EVENT_INHIBITED), data);
+    if (data == first) fail($sformatf("%s head not held behind ig_inhibit", port_name(port)));
+
+    // pulse rst_n for 4 cycles
+    rst_level = 1'b0;
+    step(1);
+    ig_low_from = rst_edge0 + 3;
+    ig_low_to = rst_edge0 + 4 + 1;
+    at_cycle(rst_edge0 + read_edge - 1);
+    ahb_submit(1'b0, counter_address(port, EVENT_INHIBITED), 32'h0, 1'b0, SKIP_NONE, RESP_ERROR, serial);
+    at_cycle(rst_edge0 + 3);
+    rst_level = 1'b1;
+    ahb_wait(serial);
+
+    // check the refused read
+    if (ahb_edge[serial] != rst_edge0 + read_edge)
+      fail($sformatf("testbench missed address edge %0d of reset", read_edge));
+    else if (ahb_wait_rdata[serial] != 32'h0)
+      fail($sformatf("COUNT_%0d_%0d read at edge %0d of reset shows 0x%08h, counted in reset",
+                     port, EVENT_INHIBITED, read_edge, ahb_wait_rdata[serial]));
+
+    // write off the lost head
+    at_cycle(rst_edge0 + 6);
+    inhibit_level[port] = 1'b0;
+    retire(id, STATE_LOST);
+    expect_register(counter_address(port, EVENT_INHIBITED), 32'hFFFF_FFFF, 32'h0,
+                    $sformatf("COUNT_%0d_%0d after a reset with its head held", port, EVENT_INHIBITED));
+    progress($sformatf("%s inhibited counter at %0d before reset, read at edge %0d of reset: 0x%08h",
+                       port_name(port), data, read_edge, ahb_wait_rdata[serial]));
   endtask
 
   // por run
