@@ -210,3 +210,132 @@ made, and the landing's stop ends it.
    Endpoint: ahb_hrdata[8] (output port clocked by clk)        -28.0 slack (VIOLATED)
    Startpoint: ahb_haddr[5] (input port clocked by clk)
    Endpoint: u_regs.u_counters.port_word[81]$_DFF_P_           -15.5 slack (VIOLATED)
+
+Second rebuild and the read words (runs 40 to 42)
+-------------------------------------------------
+
+The build folder was empty again, so the switch (run 40) and the port (run
+41) were rebuilt from the committed files with the flow of ``fc017e3``, and
+the top (run 42) followed on their routed views.
+
+Run 39's worst path at global route was the data-phase merge of the read
+words: four registered port selects, each fanned out to the 32 bits of its
+port's word in one band, and an OAI22 per bit on the long wire to the pins
+(-28.0 ps). The counters now zero the read words of the ports that are not
+addressed in the address phase, and the data phase merges the four words under
+one registered enable. Read timing at the pins is unchanged. Bench, coverage
+and mutants passed (``--only lock,design,bench,coverage,mutants``), and so
+did the four-state reset check.
+
+Top trials on the partitions' 4_cts views (scratch build folder, not a
+sign-off basis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - After the tree
+     - Global route, before and after repair
+     - Misses after repair
+   * - run 39's flow (previous trial)
+     - +5.1 ps, hold +8.0 ps
+     - after repair −27.8 ps (TNS −76.2 ps), hold −6.5 ps
+     - ``port_select`` to ``ahb_hrdata``
+   * - read words zeroed in the address phase (``d9bea11``)
+     - +4.2 ps, hold +6.7 ps
+     - −59.4 ps before, −21.1 ps after (TNS −396.6 ps), hold −24.6 ps
+     - 41 endpoints: 36 from ``ahb_haddr`` into ``port_word``, 3 from the
+       write data into the counters, 2 from ``por_retimed_n`` to
+       ``pass_clear`` of gcw and lcw
+   * - and each band's read words and their select logic in a 16 um region at
+       the band's inner end, inside the band's region
+     - 
+     - 
+     - the global placer diverged (GPL-0305)
+   * - the same with the band's region ending where the read words' begins
+     - 
+     - 
+     - the global placer diverged (GPL-0305)
+
+The hold misses after the repair at global route are scan paths (``SI``
+pins) between registers on the two register tree leaves that carry about 85
+ps more insertion than their neighbours; the top leaves hold to the tree
+stage and the ECO. The address-phase paths run from the pins through the
+read decode to a NAND2 that drives a long wire out to the read words of one
+band (87 ps in the NAND2 and 66 ps in one of its slew buffers on
+``port_word[89]``). The read-word regions were dropped after the two
+diverged placements; the top of run 42 runs with the flow of ``d9bea11``.
+
+Runs 40 (switch) and 41 (port), rebuilt from nothing with routing and ECO at
+8 threads beside the top trials, gave the figures of runs 37 and 38 again:
+switch final report +5.4 ps and +13.4 ps, sign-off setup +7.6 ps at SS and
+hold +13.5 ps at FF (``SIGNOFF OPEN rbr_switch (not signed off): 26 passed;
+open: goals``); port final report +1.8 ps and +6.3 ps. With the machine's
+cores shared, the switch's route took 5,648 s (run 37: about 2,400 s) and
+its ECO 2,825 s, and the port's route 8,615 s with both mirror attempts and
+its ECO 1,529 s, which cleared the route's last marker.
+
+Port grid study
+~~~~~~~~~~~~~~~
+
+The port's static drop (0.564% on VDD and 0.569% on VSS at an SRAM of the
+row) was studied with ``analyze_power_grid`` on copies of run 41's placed and
+routed databases, with the grid taken off and built again for each variant.
+The analysis was set up as the sign-off command's help describes it (TT, 0.7
+V, the M6 supply pins as sources, Liberty power with 4 mW added to each
+SRAM) and gave 0.564% and 0.569% for the present grid. The cells' power per
+instance was estimated by scaling their Liberty power to the workload's
+10.8 mW. The study's scripts are not in the repository, so these figures
+guide the next port run and are not a sign-off basis.
+
+With one layer's resistance cut to a thousandth at a time, 2.85 of the 3.94
+mV on VDD lay in the SRAM's own M4 rails, 1.11 mV in the macro grid's M5
+straps, 0.39 mV in the M5 to M6 vias and 0.27 mV in the M4 to M5 vias. The
+analysis feeds each SRAM's current in at the middle of its rails, 0.69 um
+(VDD) and 0.98 um (VSS) from the nearest strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid variant
+     - VDD
+     - VSS
+     - M5 tracks taken
+     - M6 tracks taken
+   * - present (macro M5 straps at 2.7 um, offset 0.5 um)
+     - 0.563%
+     - 0.568%
+     - 294.9 (15.4%)
+     - 98.4 (12.3%)
+   * - M6 at 2.7 um over the SRAM row
+     - 0.432%
+     - 0.453%
+     - 294.9
+     - 147.6 (18.5%)
+   * - M6 straps 0.544 um wide
+     - 0.564%
+     - 0.574%
+     - 295.2
+     - 177.1 (22.2%)
+   * - macro M5 straps 0.312 um wide
+     - 0.567%
+     - 0.638%
+     - 319.7
+     - 98.4
+   * - macro M5 straps at 1.35 um (routed database)
+     - 0.381%
+     - 0.335%
+     - 375.8 (19.6%)
+     - 98.4
+   * - macro M5 offset 1.3 um (routed database)
+     - 0.368%
+     - 0.335%
+     - 294.9
+     - 98.4
+
+Moving the macro straps by their offset gains only because it puts a strap
+over the point where the analysis feeds the current in: offsets from 1.25 to
+1.4 um all give the same figures. In an SRAM whose current spreads along its
+rails it would gain little, so the next port run takes the macro straps at a
+1.35 um pitch, which halves every rail segment and takes about 34% of the M5
+tracks over the SRAMs against 17% now.

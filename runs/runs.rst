@@ -451,3 +451,25 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 36,995 die
      - fifth pass
+   * - 40
+     - ``rbr_switch``
+     - rebuilt from nothing; sign-off run, equal to run 37
+     - +7.6 (sign-off)
+     - 0.0
+     - +13.5 at FF (sign-off)
+     - 
+     - 0 after the ECO
+     - 
+     - 2,915 die, 9.86 mW
+     - fifth pass
+   * - 41
+     - ``rbr_port``
+     - rebuilt from nothing; final report equal to run 38
+     - +1.8 (final report)
+     - 0.0
+     - +6.3 at FF (final report)
+     - 
+     - 0 after the ECO
+     - 11,115
+     - 4,696 die
+     - fifth pass
