@@ -339,3 +339,30 @@ over the point where the analysis feeds the current in: offsets from 1.25 to
 rails it would gain little, so the next port run takes the macro straps at a
 1.35 um pitch, which halves every rail segment and takes about 34% of the M5
 tracks over the SRAMs against 17% now.
+
+Top run 42 (RTL and flow of ``d9bea11``, on the routed partitions of runs
+40 and 41): partition clock target 343.9 ps; scan chains of 1,738 to 1,742
+flops; +1.5 ps and +8.1 ps after the tree (13,524 cells); global route
+without overflow (19.46% of all resources, 337,218 um); setup -78.1 ps
+before the repair and -0.0 ps after it, hold -7.5 ps, against -28.0 ps and
+-7.3 ps in run 39. The detailed route ended without a violation in 3,905 s
+at 8 threads.
+
+.. code-block:: text
+
+   4_cts: setup WNS 1.5 ps TNS 0.0 ps (slow), hold WNS 8.1 ps (fast)
+   5_1_global_route: setup WNS -78.1 ps TNS -6872.1 ps (slow), hold WNS -6.9 ps (fast)
+   5_1_repaired: setup WNS -0.0 ps TNS -0.0 ps (slow), hold WNS -7.5 ps (fast)
+   5_2_before_eco: setup WNS -99.7 ps TNS -369.2 ps (slow), hold WNS -6.3 ps (fast)
+   Startpoint: ig_req[0]$_SDFF_PN0_  Endpoint: u_config_east.rtt_local_q[3]$_DFF_P_ (SI)  -99.7
+   Startpoint: u_regs.ahb_write_counter_index[1]$_DFF_P_
+   Endpoint: u_regs.u_counters.count[2][239]$_DFFE_PP_                                     -17.7
+
+On the extracted wiring, the worst path was a scan hop from ``ig_req[0]``
+to the east configuration copy in the middle channel through two
+``HB4xp67`` hold buffers, the first driving 41 fF of long wire (430 ps and
+531 ps). The other misses ran from the registered write index into the
+counters' write select. The ECO's repair read +8.7 ps after setup repair
+(24 cells resized) and mended 58 hold endpoints with 59 buffers; with
+their neighbours' wires taken off, its route started from 6,411
+violations. That route was running when this landing was made.

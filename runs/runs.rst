@@ -473,3 +473,14 @@ placed instance, taps included. A record of each run is beside this table.
      - 11,115
      - 4,696 die
      - fifth pass
+   * - 42
+     - ``whitney_rbr``
+     - detailed route; ECO route running at the landing
+     - −0.0 at global route, −99.7 before the ECO
+     - −0.0 at global route, −369.2 before the ECO
+     - −6.3 before the ECO
+     - 0
+     - 0 after the route
+     - 13,524 after the tree
+     - 36,995 die
+     - fifth pass

@@ -14,77 +14,89 @@ counters.
 ![Routed port](doc/images/rbr_port_routed.png)
 
 The routed ring port of run 34 (92.0 x 51.0 um, image from `flow/image.tcl`
-by `make gds-rbr_port`); run 38 rebuilt it from the committed files with the
-same figures. The routed switch of run 29 is in
-doc/images/rbr_switch_routed.png. No routed top exists yet: run 36 was cut
-off in its ECO stage and its build folder was lost with its machine.
+by `make gds-rbr_port`); runs 38 and 41 rebuilt it from the committed files
+with the same figures. The routed switch of run 29 is in
+doc/images/rbr_switch_routed.png. The top of run 42 after its detailed route,
+before its ECO (268.5 x 137.8 um, partitions shown as their abstracts, image
+from `flow/image.tcl` with `IMAGE_STAGE=5_route`), is in
+doc/images/whitney_rbr_routed.png; its ECO stage was running at this
+landing.
 
 ## Status
 
-Fifth pass, under way. **Nothing is signed off.** The figures come from
-commit `8ca9924` (flow) and its sign-off runs 37 (switch) and 38 (port);
-see `runs/fifth-pass.rst` and `runs/signoff.csv`. `.ci/run` last passed on
-`4f269f3` (13 min 19 s); this landing is held to the same command before it
-lands.
+Fifth pass, under way. **Nothing is signed off.** The partitions' figures
+come from the flow of `fc017e3` and their sign-off runs 40 (switch) and 41
+(port), rebuilt from an empty build folder; the top's from run 42 on those
+partitions with the RTL and flow of `d9bea11`. See `runs/fifth-pass.rst`
+and `runs/signoff.csv`. `.ci/run` passed on `fbe8fd7` (14 min 38 s, a clean
+clone with an empty HOME).
 
-- Ring port (sign-off run 38, rebuilt from an empty build folder; the same
-  figures as run 34): SIGNOFF OPEN. Setup misses by 1.8 ps at SS on five
+- Ring port (sign-off run 41, the figures of runs 34 and 38 to the
+  picosecond): SIGNOFF OPEN. Setup misses by 1.8 ps at SS on five
   endpoints from `pass_clear` and the static drop is 0.564% (VDD) and 0.569%
-  (VSS) against 0.5% at the middle SRAM; every other check passes.
-- Transfer switch (sign-off run 37, rebuilt and routed again): SIGNOFF OPEN,
-  with only its die-area goal open (2,914.8 against 2,350 um2). Setup
-  +7.6 ps at SS, hold +13.5 ps at FF, static drop within 0.5%, DRC clean.
-- Top: not routed in this pass. Run 36 (flow of `6faf417`) routed without
-  a violation (setup -72.7 ps before its ECO) and was cut off in the ECO's
-  route. Run 39 (flow of `8ca9924`, on the routed partitions of runs 37 and
-  38), with the AHB-Lite pins at the middle and the register block's
-  synthesis buffers removed, read +4.3 ps after the tree and, at global
-  route without overflow, -28.0 ps (TNS -261.4 ps) and hold -7.3 ps after
-  the repair, against -48.9 ps (TNS -769.7 ps) and -18.4 ps in run 36; its
-  detailed route was under way at this landing. The top's sign-off rows in
-  `signoff/pending` still describe run 22.
+  (VSS) against 0.5% at an SRAM of the row; every other check passes. A
+  grid study on run 41's databases traced most of the drop to the SRAMs'
+  own M4 rails between the macro grid's M5 straps, and gave 0.381% and
+  0.335% with those straps at a 1.35 um pitch; the next port run takes it.
+- Transfer switch (sign-off run 40, equal to run 37): SIGNOFF OPEN, with
+  only its die-area goal open (2,914.8 against 2,350 um2). Setup +7.6 ps
+  at SS, hold +13.5 ps at FF, static drop within 0.5%, DRC clean.
+- Top (run 42, first routed top since run 22): global route without
+  overflow, then setup -0.0 ps and hold -7.5 ps after the repair, against
+  -28.0 ps and -7.3 ps in run 39, since the read words are now zeroed in
+  the address phase and merged under one registered enable. The detailed
+  route ended without a violation (3,905 s). On its extracted wiring the
+  ECO found setup -99.7 ps (one scan path through two hold buffers on a
+  long wire, the rest within -17.7 ps) and hold -6.3 ps, and its repair
+  reached +8.7 ps and cleared 58 hold endpoints before its route. That
+  route was under way at this landing, so the top has no final report,
+  sign-off run, flat timing, clock report or hand-off views yet, and its
+  rows in `signoff/pending` still describe run 22.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup −1.8 ps at SS, hold +5.1 ps at FF; switch: setup +7.6 ps, hold +13.5 ps; top: not yet routed (−28.0 ps at global route) | sign-off runs 38, 37; run 39 |
-| Clock, shift | 10 ns | port: setup +4.89 ns; switch: passes | sign-off runs 34/38, 37 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup −1.8 ps at SS, hold +5.1 ps at FF; switch: setup +7.6 ps, hold +13.5 ps; top: routed, −99.7 ps before its ECO, +8.7 ps estimated by the ECO's repair | sign-off runs 41, 40; run 42 |
+| Clock, shift | 10 ns | port: setup +4.89 ns; switch: passes | sign-off runs 41, 40 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
 | Through latency | at most 4 cycles | 3 | bench `latency` |
 | Transfer latency | at most 13 cycles | 10 | bench `latency` |
 | Starting utilization | port 54%, switch 50% | port 54.1%; switch 37.8%, whose crossbar does not route globally at 50% | floorplan check, runs 23 and 24 |
-| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off runs 38, 37; run 36 |
+| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off runs 41, 40; run 42 |
 | Aspect ratio | about 6:1 | 1.95:1 | run 36 |
 | Plain channels | at most 12 um | station channels 10.032 um, middle channel 4.056 um, end margins 10.176 um | run 36 |
-| Layers | partitions M1–M6, top to M7, M8–M9 power | port and switch routed on M2–M6 | sign-off runs 38, 37 |
-| Static IR drop | 0.5% per partition, 1.5% top | port 0.569% on VSS (open); switch within 0.5%; top not measured since run 22 | sign-off runs 38, 37 |
-| Scan | eight top chains, balanced | 1,739 to 1,742 flops (0.2% apart) at placement | run 36 |
+| Layers | partitions M1–M6, top to M7, M8–M9 power | port and switch routed on M2–M6, top on M2–M7 | sign-off runs 41, 40; run 42 |
+| Static IR drop | 0.5% per partition, 1.5% top | port 0.569% on VSS (open); switch within 0.5%; top not measured since run 22 | sign-off runs 41, 40 |
+| Scan | eight top chains, balanced | 1,738 to 1,742 flops (0.2% apart) at placement | run 42 |
 | Cells | about 112,000 placed | port 11,115 (x4), switch 11,681 and top about 14,900 of its own | runs 34, 26, 36 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | CI |
-| Power | | port 60.3 mW (49.5 mW in its SRAMs), switch 9.86 mW on the workload run | sign-off runs 38, 37 |
-| Mutants | 26 of 30, 14 of 20 | port 28 of 30, switch 29 of 30 (the survivors are caught by the white-box bench) | sign-off runs 38, 37 |
+| Power | | port 60.3 mW (49.5 mW in its SRAMs), switch 9.86 mW on the workload run | sign-off runs 41, 40 |
+| Mutants | 26 of 30, 14 of 20 | port 28 of 30, switch 29 of 30, top 29 of 30 (the survivors are caught by the white-box bench) | sign-off runs 41, 40; CI on `fbe8fd7` |
 
 ## What is closed and what is open
 
 Closed in this landing:
 
-- Every partition rebuilt from an empty build folder by `make`: the port
-  reproduced run 34 to the picosecond (run 38), which shows that its ECO
-  result comes from committed files alone.
-- The switch's route stage: the route after mirroring a cell crashed the
-  router (segmentation fault, run 37); the switch now leaves its last
-  marker to the ECO stage's route, which cleared it.
-- The top's address-phase read path: AHB-Lite pins at the middle of the
-  north edge, the register block without synthesis buffers, and cells that
-  feed both bands left free (trials at global route above).
+- The top's data-phase read path: the read words of the ports that are not
+  addressed are zeroed in the address phase, and the data phase merges the
+  four words under one registered enable. Read timing at the pins is
+  unchanged. The top then routed globally with setup met after the repair
+  (run 42), and routed in detail without a violation.
+- A top mutant that counted events at edges 2 and 3 of a reset survived the
+  bench; the bench now reads a counting counter during reset, and the
+  interface specification states what `ahb_hrdata` shows in the first
+  cycle of an ERROR response to a counter read.
+- Both partitions rebuilt from an empty build folder once more gave their
+  earlier sign-off figures exactly (runs 40 and 41).
 
 Open, and listed in `signoff/pending` where a check judges them:
 
-- Top: routing, ECO, sign-off, flat timing, clock report and hand-off
-  views on the final partitions (run 39 reached detailed routing). The
-  data-phase read path from `port_select` to `ahb_hrdata` is its worst
-  path at global route (−28.0 ps).
-- Port: setup −1.8 ps at SS and the static drop of 0.569% against 0.5%.
+- Top: the ECO's route, the final report, sign-off, flat timing, clock
+  report and hand-off views (run 42 reached the ECO's route). The
+  address-phase read paths into the read words are the top's closest
+  setup paths after the repair at global route.
+- Port: setup −1.8 ps at SS and the static drop of 0.569% against 0.5%
+  (the macro grid's M5 straps at 1.35 um in the next port run).
 - Switch: its die area (2,914.8 um2) and starting utilization (37.8%).
 - Release 1.0: `make signoff` from an empty build folder, then `signoff run
   --release` for each level and the tag.
