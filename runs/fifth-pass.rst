@@ -365,4 +365,19 @@ to the east configuration copy in the middle channel through two
 counters' write select. The ECO's repair read +8.7 ps after setup repair
 (24 cells resized) and mended 58 hold endpoints with 59 buffers; with
 their neighbours' wires taken off, its route started from 6,411
-violations. That route was running when this landing was made.
+violations and ended with none (ECO 2,790 s). The final report misses
+setup by 2.9 ps on one endpoint, the write stage's data forwarded to a read
+in the same cycle:
+
+.. code-block:: text
+
+   5_3_eco: setup WNS -2.9 ps TNS -2.9 ps (slow), hold WNS 6.5 ps (fast)
+   6_final: setup WNS -2.9 ps TNS -2.9 ps (slow), hold WNS 6.5 ps (fast)
+   Startpoint: u_regs.ahb_write_data[0]$_DFF_P_
+   Endpoint: ahb_hrdata[0] (output port clocked by clk)                    -2.9
+   Startpoint: u_regs.u_counters.port_word[65]$_DFF_P_
+   Endpoint: ahb_hrdata[1] (output port clocked by clk)                    +0.4
+
+The top's sign-off run (``signoff run signoff/whitney_rbr.toml -j 8
+--record``), flat timing and clock report were started on these views and
+were running when this landing was made.

@@ -475,12 +475,12 @@ placed instance, taps included. A record of each run is beside this table.
      - fifth pass
    * - 42
      - ``whitney_rbr``
-     - detailed route; ECO route running at the landing
-     - −0.0 at global route, −99.7 before the ECO
-     - −0.0 at global route, −369.2 before the ECO
-     - −6.3 before the ECO
+     - ECO, final report and GDS; sign-off running at the landing
+     - −2.9 (final report)
+     - −2.9 (final report)
+     - +6.5 at FF (final report)
      - 0
-     - 0 after the route
+     - 0 after the ECO
      - 13,524 after the tree
      - 36,995 die
      - fifth pass

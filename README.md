@@ -16,11 +16,9 @@ counters.
 The routed ring port of run 34 (92.0 x 51.0 um, image from `flow/image.tcl`
 by `make gds-rbr_port`); runs 38 and 41 rebuilt it from the committed files
 with the same figures. The routed switch of run 29 is in
-doc/images/rbr_switch_routed.png. The top of run 42 after its detailed route,
-before its ECO (268.5 x 137.8 um, partitions shown as their abstracts, image
-from `flow/image.tcl` with `IMAGE_STAGE=5_route`), is in
-doc/images/whitney_rbr_routed.png; its ECO stage was running at this
-landing.
+doc/images/rbr_switch_routed.png. The routed top of run 42 (268.5 x 137.8 um, partitions shown as their
+abstracts, image from `flow/image.tcl` by `make gds-whitney_rbr`) is in
+doc/images/whitney_rbr_routed.png.
 
 ## Status
 
@@ -28,8 +26,8 @@ Fifth pass, under way. **Nothing is signed off.** The partitions' figures
 come from the flow of `fc017e3` and their sign-off runs 40 (switch) and 41
 (port), rebuilt from an empty build folder; the top's from run 42 on those
 partitions with the RTL and flow of `d9bea11`. See `runs/fifth-pass.rst`
-and `runs/signoff.csv`. `.ci/run` passed on `fbe8fd7` (14 min 38 s, a clean
-clone with an empty HOME).
+and `runs/signoff.csv`. `.ci/run` passed on `fbe8fd7` (14 min 38 s) and `35f6d91`
+(12 min 46 s), each a clean clone with an empty HOME.
 
 - Ring port (sign-off run 41, the figures of runs 34 and 38 to the
   picosecond): SIGNOFF OPEN. Setup misses by 1.8 ps at SS on five
@@ -41,21 +39,21 @@ clone with an empty HOME).
 - Transfer switch (sign-off run 40, equal to run 37): SIGNOFF OPEN, with
   only its die-area goal open (2,914.8 against 2,350 um2). Setup +7.6 ps
   at SS, hold +13.5 ps at FF, static drop within 0.5%, DRC clean.
-- Top (run 42, first routed top since run 22): global route without
+- Top (run 42, the first routed top since run 22): global route without
   overflow, then setup -0.0 ps and hold -7.5 ps after the repair, against
   -28.0 ps and -7.3 ps in run 39, since the read words are now zeroed in
   the address phase and merged under one registered enable. The detailed
-  route ended without a violation (3,905 s). On its extracted wiring the
-  ECO found setup -99.7 ps (one scan path through two hold buffers on a
-  long wire, the rest within -17.7 ps) and hold -6.3 ps, and its repair
-  reached +8.7 ps and cleared 58 hold endpoints before its route. That
-  route was under way at this landing, so the top has no final report,
-  sign-off run, flat timing, clock report or hand-off views yet, and its
-  rows in `signoff/pending` still describe run 22.
+  route ended without a violation. On its extracted wiring the ECO found
+  setup -99.7 ps (a scan hop through two hold buffers on a long wire) and
+  hold -6.3 ps; after its repair and route (0 violations) the flow's final
+  report reads setup -2.9 ps at SS on one endpoint (`ahb_write_data[0]` to
+  `ahb_hrdata[0]`, the written value forwarded to a read) and hold +6.5 ps
+  at FF. The top's sign-off run, flat timing and clock report were running
+  at this landing, so its rows in `signoff/pending` still describe run 22.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup −1.8 ps at SS, hold +5.1 ps at FF; switch: setup +7.6 ps, hold +13.5 ps; top: routed, −99.7 ps before its ECO, +8.7 ps estimated by the ECO's repair | sign-off runs 41, 40; run 42 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup −1.8 ps at SS, hold +5.1 ps at FF; switch: setup +7.6 ps, hold +13.5 ps; top: setup −2.9 ps on one endpoint, hold +6.5 ps (flow's final report, not yet signed off) | sign-off runs 41, 40; run 42 |
 | Clock, shift | 10 ns | port: setup +4.89 ns; switch: passes | sign-off runs 41, 40 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
@@ -91,10 +89,9 @@ Closed in this landing:
 
 Open, and listed in `signoff/pending` where a check judges them:
 
-- Top: the ECO's route, the final report, sign-off, flat timing, clock
-  report and hand-off views (run 42 reached the ECO's route). The
-  address-phase read paths into the read words are the top's closest
-  setup paths after the repair at global route.
+- Top: sign-off, flat timing, clock report and hand-off views of run 42,
+  and its last setup miss (-2.9 ps, the forwarded write value to
+  `ahb_hrdata[0]`).
 - Port: setup −1.8 ps at SS and the static drop of 0.569% against 0.5%
   (the macro grid's M5 straps at 1.35 um in the next port run).
 - Switch: its die area (2,914.8 um2) and starting utilization (37.8%).
