@@ -294,8 +294,8 @@ Pins of the block
      - in, out
      - north
      - M7, some M5
-     - about 117.8 to 150.8, around ``clk`` (from run 39; the pin-order
-       file gives the positions of the routed top)
+     - 117.584 to 150.864, around ``clk`` at 134.268 (routed top of
+       run 42)
      - ``ahb_hsel``, ``ahb_haddr[0]`` to ``[11]``, ``ahb_htrans``,
        ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata[0]`` to ``[31]``,
        ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hrdata[0]`` to ``[31]``,

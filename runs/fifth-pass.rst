@@ -381,3 +381,50 @@ in the same cycle:
 The top's sign-off run (``signoff run signoff/whitney_rbr.toml -j 8
 --record``), flat timing and clock report were started on these views and
 were running when this landing was made.
+
+Sign-off run 42 of the top (``signoff run signoff/whitney_rbr.toml -j 8
+--record``) was still running its DRC when this landing was made. The
+checks that had ended:
+
+.. code-block:: text
+
+   PASS lock, placement, size, structure, design, parasitics, corners, equiv,
+        crossings, exceptions, constrained, power, sdc, coverage, bench,
+        routing, gatesim, lvs, mutants, rtl
+   OPEN slack        setup/func/SS: -0.010474 ns, ahb_haddr[2] to
+                     u_regs.u_counters.port_word[85]; 10 of 9347 endpoints miss
+   OPEN electrical   slew/func/SS: 21 pins over; worst hold8190/A 0.4894 ns;
+                     port_buffers: 1710 ports meet logic with no buffer or pad
+   OPEN clocks       port_skew/func/SS/clk: 0.063408 ns (at most 0.04705),
+                     por_retimed_n at 0.4014, mean 0.338; 3 of 289 over
+   OPEN ir           drop/VDD: 3.2393 % at u_port_lccw (212.328, 26.463)
+                     drop/VSS: 2.3104 % at u_port_gcw (56.184, 81.609)
+   FAIL grid         nothing fails under the pending row whitney_rbr:grid
+   FAIL macros       lef/rbr_port, lef/rbr_switch: the obstructions on M6
+
+The ``grid`` failure asks for run 22's stale row to be removed, and it is.
+The ``macros`` failure comes from the ring abstracts that the top is laid
+out with (the partitions' M6 obstruction cut down to a ring at the
+outline, the inside blocked by the top's own obstructions), and is now a
+pending row until the top reads the full abstracts.
+
+Flat timing (``make flat-timing``) of the three levels' routed netlists,
+with every driver that has a load annotated from the SPEF files:
+
+.. code-block:: text
+
+   func   setup  slow     -10.7   -18.2        2      30753  FAIL
+   shift  setup  slow    5516.8     0.0        0      30753  pass
+   func   hold   fast       1.8     0.0        0      30753  pass
+   shift  hold   fast       7.0     0.0        0      30753  pass
+   u_port_gcw pass_clear (input) over budget, outside 358.0 ps against 350.0 ps,
+   slack 11.7 ps at pass_clear
+
+The clock report (``make clock-report``) gives the top's 289 boundary
+registers a mean insertion delay of 342.5 ps at SS (321.3 to 401.4 ps), the
+ports' 302.2 to 307.0 ps and the switch's 323.2 ps. The scan shift through
+the routed netlists (``make check-scan``) passes on all eight chains of
+1,738 to 1,742 flops. ``make cell-kinds`` failed on 51 top cells of no kind
+(tie cells, the east configuration feed buffers and a cloned gate); the
+script now names them, and the top's 13,732 standard cells hold 175 hold
+buffers and 2,304 other repair buffers.

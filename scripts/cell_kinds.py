@@ -41,8 +41,9 @@ RULES = [
     ("flops", None, r"^(SDF|DFF)", {"CORE"}),
     ("tree", r"^(clkbuf_.+|clkload\d+|delaybuf_\d+_.+)$", BUFFER_MASTER, {"CORE"}),
     ("hold", r"^hold(_mend_)?\d+$", BUFFER_MASTER, {"CORE"}),
-    ("repair", r"^(input|output|place|wire|split|rebuffer|load_slew|max_length|clone)\d*$", BUFFER_MASTER, {"CORE"}),
-    ("logic", r"^(_\d+_|.+\.cell_\d+)$", r"_ASAP7_75t_(SL|L|R)$", {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}),
+    ("repair", r"^(input|output|place|wire|split|rebuffer|load_slew|max_length|clone|config_east_buffer_)\d*$",
+     BUFFER_MASTER, {"CORE"}),
+    ("logic", r"^(_\d+_|.+\.cell_\d+|tie_\d+|clone\d+)$", r"_ASAP7_75t_(SL|L|R)$", {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}),
 ]
 
 

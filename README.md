@@ -39,21 +39,28 @@ and `runs/signoff.csv`. `.ci/run` passed on `fbe8fd7` (14 min 38 s) and `35f6d91
 - Transfer switch (sign-off run 40, equal to run 37): SIGNOFF OPEN, with
   only its die-area goal open (2,914.8 against 2,350 um2). Setup +7.6 ps
   at SS, hold +13.5 ps at FF, static drop within 0.5%, DRC clean.
-- Top (run 42, the first routed top since run 22): global route without
-  overflow, then setup -0.0 ps and hold -7.5 ps after the repair, against
-  -28.0 ps and -7.3 ps in run 39, since the read words are now zeroed in
-  the address phase and merged under one registered enable. The detailed
-  route ended without a violation. On its extracted wiring the ECO found
-  setup -99.7 ps (a scan hop through two hold buffers on a long wire) and
-  hold -6.3 ps; after its repair and route (0 violations) the flow's final
-  report reads setup -2.9 ps at SS on one endpoint (`ahb_write_data[0]` to
-  `ahb_hrdata[0]`, the written value forwarded to a read) and hold +6.5 ps
-  at FF. The top's sign-off run, flat timing and clock report were running
-  at this landing, so its rows in `signoff/pending` still describe run 22.
+- Top (run 42, the first routed top since run 22): routed without a
+  violation; the flow's final report reads setup -2.9 ps at SS on one
+  endpoint and hold +6.5 ps at FF, against -148.4 ps and -3.9 ps in
+  sign-off run 22. Its sign-off run (`signoff run signoff/whitney_rbr.toml
+  -j 8 --record`) had passed 20 checks when this landing was made, LVS,
+  equivalence, gate-level simulation, routing and power among them, and
+  left open: setup -10.5 ps at SS on 10 of 9,347 endpoints (address-phase
+  reads into the read words), 21 pins over the slew limit at SS and 1,710
+  feedthrough ports without a buffer of the top's, port skew 63.4 ps
+  against 47.05 on 3 of 289 registers, and static drop 3.24% (VDD) and
+  2.31% (VSS) against 1.5%. Its `macros` check fails on the M6
+  obstruction of the ring abstracts that the top is laid out with, now a
+  pending row, and its `grid` check fails only on the stale pending row
+  of run 22, now removed. Its DRC and verdict were still running. Flat
+  timing of all three levels' routed netlists with their parasitics: func
+  setup -10.7 ps on 2 endpoints to `ahb_hrdata`, func and shift hold and
+  shift setup met; the scan shift through the eight routed chains (1,738
+  to 1,742 flops) passes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup −1.8 ps at SS, hold +5.1 ps at FF; switch: setup +7.6 ps, hold +13.5 ps; top: setup −2.9 ps on one endpoint, hold +6.5 ps (flow's final report, not yet signed off) | sign-off runs 41, 40; run 42 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup −1.8 ps at SS, hold +5.1 ps at FF; switch: setup +7.6 ps, hold +13.5 ps; top: setup −10.5 ps at SS on 10 endpoints, hold met (sign-off run 42); flat −10.7 ps, hold met | sign-off runs 41, 40, 42 |
 | Clock, shift | 10 ns | port: setup +4.89 ns; switch: passes | sign-off runs 41, 40 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
@@ -64,8 +71,8 @@ and `runs/signoff.csv`. `.ci/run` passed on `fbe8fd7` (14 min 38 s) and `35f6d91
 | Aspect ratio | about 6:1 | 1.95:1 | run 36 |
 | Plain channels | at most 12 um | station channels 10.032 um, middle channel 4.056 um, end margins 10.176 um | run 36 |
 | Layers | partitions M1–M6, top to M7, M8–M9 power | port and switch routed on M2–M6, top on M2–M7 | sign-off runs 41, 40; run 42 |
-| Static IR drop | 0.5% per partition, 1.5% top | port 0.569% on VSS (open); switch within 0.5%; top not measured since run 22 | sign-off runs 41, 40 |
-| Scan | eight top chains, balanced | 1,738 to 1,742 flops (0.2% apart) at placement | run 42 |
+| Static IR drop | 0.5% per partition, 1.5% top | port 0.569% on VSS (open); switch within 0.5%; top 3.24% on VDD, 2.31% on VSS (open) | sign-off runs 41, 40, 42 |
+| Scan | eight top chains, balanced | 1,738 to 1,742 flops (0.2% apart), shifted through the routed netlists | run 42, `make check-scan` |
 | Cells | about 112,000 placed | port 11,115 (x4), switch 11,681 and top about 14,900 of its own | runs 34, 26, 36 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | CI |
 | Power | | port 60.3 mW (49.5 mW in its SRAMs), switch 9.86 mW on the workload run | sign-off runs 41, 40 |
@@ -89,9 +96,12 @@ Closed in this landing:
 
 Open, and listed in `signoff/pending` where a check judges them:
 
-- Top: sign-off, flat timing, clock report and hand-off views of run 42,
-  and its last setup miss (-2.9 ps, the forwarded write value to
-  `ahb_hrdata[0]`).
+- Top: setup -10.5 ps at SS (address-phase reads into the read words),
+  slew on 21 pins and the feedthrough ports' buffers, port skew on 3
+  registers (`por_retimed_n` among them), static drop 3.24% and 2.31%
+  against 1.5%, the `macros` check on the ring abstracts, DRC (its run 42
+  result was not in at this landing), flat func setup -10.7 ps, and the
+  hand-off views, which were not built from run 42.
 - Port: setup −1.8 ps at SS and the static drop of 0.569% against 0.5%
   (the macro grid's M5 straps at 1.35 um in the next port run).
 - Switch: its die area (2,914.8 um2) and starting utilization (37.8%).
