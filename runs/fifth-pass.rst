@@ -383,8 +383,7 @@ The top's sign-off run (``signoff run signoff/whitney_rbr.toml -j 8
 were running when this landing was made.
 
 Sign-off run 42 of the top (``signoff run signoff/whitney_rbr.toml -j 8
---record``) was still running its DRC when this landing was made. The
-checks that had ended:
+--record``, 1,993 s for its DRC):
 
 .. code-block:: text
 
@@ -401,6 +400,9 @@ checks that had ended:
                      drop/VSS: 2.3104 % at u_port_gcw (56.184, 81.609)
    FAIL grid         nothing fails under the pending row whitney_rbr:grid
    FAIL macros       lef/rbr_port, lef/rbr_switch: the obstructions on M6
+   OPEN drc          rule/M4.W.3: 252; rule/M9.W.5: 17 (Max. width of M9 : 2000nm)
+   SIGNOFF FAIL whitney_rbr (not signed off): 21 passed; failed: macros, grid;
+   open: ir, drc, slack, clocks, electrical, levels
 
 The ``grid`` failure asks for run 22's stale row to be removed, and it is.
 The ``macros`` failure comes from the ring abstracts that the top is laid

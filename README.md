@@ -43,7 +43,7 @@ and `runs/signoff.csv`. `.ci/run` passed on `fbe8fd7` (14 min 38 s) and `35f6d91
   violation; the flow's final report reads setup -2.9 ps at SS on one
   endpoint and hold +6.5 ps at FF, against -148.4 ps and -3.9 ps in
   sign-off run 22. Its sign-off run (`signoff run signoff/whitney_rbr.toml
-  -j 8 --record`) had passed 20 checks when this landing was made, LVS,
+  -j 8 --record`) passed 21 checks, LVS,
   equivalence, gate-level simulation, routing and power among them, and
   left open: setup -10.5 ps at SS on 10 of 9,347 endpoints (address-phase
   reads into the read words), 21 pins over the slew limit at SS and 1,710
@@ -52,7 +52,12 @@ and `runs/signoff.csv`. `.ci/run` passed on `fbe8fd7` (14 min 38 s) and `35f6d91
   2.31% (VSS) against 1.5%. Its `macros` check fails on the M6
   obstruction of the ring abstracts that the top is laid out with, now a
   pending row, and its `grid` check fails only on the stale pending row
-  of run 22, now removed. Its DRC and verdict were still running. Flat
+  of run 22, now removed. Its DRC, which ended after the
+  other checks, found 252 M4.W.3 markers in the top's wiring and 17 M9.W.5
+  markers at the 12 um bump shapes on the 2 um-limited M9. The run's
+  verdict was SIGNOFF FAIL on `macros` and `grid`, the two rows set right
+  in this landing, with ir, drc, slack, clocks, electrical and levels
+  open. Flat
   timing of all three levels' routed netlists with their parasitics: func
   setup -10.7 ps on 2 endpoints to `ahb_hrdata`, func and shift hold and
   shift setup met; the scan shift through the eight routed chains (1,738
@@ -99,8 +104,8 @@ Open, and listed in `signoff/pending` where a check judges them:
 - Top: setup -10.5 ps at SS (address-phase reads into the read words),
   slew on 21 pins and the feedthrough ports' buffers, port skew on 3
   registers (`por_retimed_n` among them), static drop 3.24% and 2.31%
-  against 1.5%, the `macros` check on the ring abstracts, DRC (its run 42
-  result was not in at this landing), flat func setup -10.7 ps, and the
+  against 1.5%, the `macros` check on the ring abstracts, DRC (M4.W.3 and
+  the M9 bump shapes), flat func setup -10.7 ps, and the
   hand-off views, which were not built from run 42.
 - Port: setup −1.8 ps at SS and the static drop of 0.569% against 0.5%
   (the macro grid's M5 straps at 1.35 um in the next port run).
