@@ -444,11 +444,19 @@ Partitions use M1 and M2 rails and M5 and M6 straps, with wide M5 straps at
 most 2.7 um apart over the SRAMs to reach their M4 supply pins, and bring their
 supplies out on their M6 straps, which are the partitions' supply pins. The
 top has M7 straps that land on every partition M6 strap, and M8 and M9, which
-carry only power: 2 um M8 straps (the widest that the kit allows) at a 6 um
-pitch and 12 um M9 straps at a 30 um pitch for each rail. The grid is fed at the chip's power
-bumps, modelled as 12 um square pads on the M9 straps on a 30 um pitch for
-each rail, VDD and VSS staggered, each pad wholly on its strap. That bump
-pitch is a requirement that the integration notes hand to the chip.
+carry only power: 2 um straps (the widest that the kit allows on either
+layer) 1 um apart, VDD and VSS in turn, so each rail has one strap every
+6 um. The grid is fed at the chip's power bumps, modelled as 12 um square pads
+on a 30 um pitch for each rail, VDD and VSS staggered. A pad's pin shapes are
+the two M9 straps of its rail that run under it. That bump pitch is a
+requirement that the integration notes hand to the chip.
+
+The partitions' abstracts give each supply pin in 5.4 um pieces, the pitch of
+the top's M7 straps. The top's drop analysis feeds a partition's current into
+the middle of each of its pin shapes. With each M6 strap as one shape, the
+port's 86 mA entered at the middle of its ten straps, and the top read 3.24%
+there (sign-off run 42). In pieces, the current enters along the straps, as
+the partition's own grid carries it.
 
 Static IR drop is shared out as 0.5% in each partition and 1.5% at the top.
 The percentage is of the supply at the corner that the sign-off command uses

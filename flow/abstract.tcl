@@ -64,6 +64,44 @@ if {!$tree_built} {
   log_step "zeroed $count clock tree paths"
 }
 if {$corner eq "slow"} {
+  # Cut each supply pin into pieces of the top's M7 strap pitch. The drop
+  # analysis feeds a block's current into the middle of each of its pin
+  # shapes, which put the port's 86 mA into the middle of its ten M6 straps
+  # (3.24% at the top in sign-off run 42, 0.36% with the pins in pieces).
+  # In pieces, the current enters along the straps, as the block's own grid
+  # carries it there.
+  set block [ord::get_db_block]
+  set piece [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
+  set pieces 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$pin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $pin
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+        set start [expr {$horizontal ? $x0 : $y0}]
+        set end [expr {$horizontal ? $x1 : $y1}]
+        for {set from $start} {$from < $end} {set from $to} {
+          set to [expr {$end - $from < 2 * $piece ? $end : $from + $piece}]
+          set new_pin [odb::dbBPin_create $bterm]
+          if {$horizontal} {
+            odb::dbBox_create $new_pin $layer $from $y0 $to $y1
+          } else {
+            odb::dbBox_create $new_pin $layer $x0 $from $x1 $to
+          }
+          $new_pin setPlacementStatus FIRM
+          incr pieces
+        }
+      }
+    }
+  }
+  log_step "cut the supply pins into $pieces pieces"
+
   log_step "write $design.lef"
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }

@@ -512,8 +512,81 @@ set blockage [odb::dbBlockage_create $block \
   [expr {round($east_channel_x * $dbu)}] [expr {round($band_top * $dbu)}]]
 $blockage setSoft
 
-# Build the power grid
-build_top_grid
+# Build the power grid: rails and M5/M6 straps for the top's own rows, M7
+# straps that land on every partition M6 strap, and M8 and M9, which carry
+# only power. M8 and M9 take the widest strap that the kit allows (2 um, rule
+# M9.W.5) at the smallest spacing of wide metal (1 um), VDD and VSS in turn.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $m9_strap_offset
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join M7 to the partitions' M6 pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {rbr_port rbr_switch} \
+  -orient {R0 R180 MX MY} -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen
+
+# Model each bump as a pad of bump_size on a bump_pitch lattice, VDD and VSS
+# staggered by half a pitch across and back by half a pitch along the
+# straps. A pad's pin shapes are the pieces of
+# its rail's M9 straps that lie under it, since M9 may not be wider than 2 um.
+proc add_bump_pins {} {
+  global bump_pitch bump_size bump_origin die_width die_height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set m9 [[[ord::get_db] getTech] findLayer M9]
+  set half [expr {$bump_size / 2}]
+  foreach net_name {VDD VSS} x_shift {0.0 0.5} y_shift {0.0 -0.5} {
+    set net [$block findNet $net_name]
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setIoType INOUT
+    $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $m9 && ![$box isVia]} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    set bumps 0
+    lassign $bump_origin x_origin y_origin
+    for {set x [expr {$x_origin + $x_shift * $bump_pitch}]} {$x + $half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+      for {set y [expr {$y_origin + $y_shift * $bump_pitch}]} {$y + $half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+        set pieces 0
+        foreach strap $straps {
+          lassign $strap x0 x1
+          if {$x0 < round(($x - $half) * $dbu) || $x1 > round(($x + $half) * $dbu)} continue
+          set pin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $pin $m9 $x0 [expr {round(($y - $half) * $dbu)}] $x1 [expr {round(($y + $half) * $dbu)}]
+          $pin setPlacementStatus FIRM
+          incr pieces
+        }
+        if {$pieces < 2} {
+          error "the $net_name bump at ($x, $y) covers $pieces M9 straps of its rail"
+        }
+        incr bumps
+      }
+    }
+    log_step "placed $bumps $net_name bumps"
+  }
+}
+add_bump_pins
 
 # Cut the top's M6 straps back from the partitions' west and east edges. The
 # partitions bring their switch-side and ring pins out on M4 and M6 there,

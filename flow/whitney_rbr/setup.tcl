@@ -32,9 +32,13 @@ set core_margin 0.54
 set core_area [list $core_margin $core_margin \
   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 
-# Power bumps of each rail on a 30 um pitch, modelled as 12 um pads
+# Power bumps of each rail on a 30 um pitch, modelled as 12 um pads, the
+# first VDD pad centred at bump_origin. The M9 straps stand so that each pad
+# covers two straps of its rail.
 set bump_pitch 30.0
 set bump_size 12.0
+set bump_origin {17.54 30.0}
+set m9_strap_offset 1.0
 
 # Routing layers. M8 and M9 carry only power.
 set min_routing_layer M2
@@ -345,6 +349,53 @@ proc balance_partition_clocks {args} {
   }
 }
 
+# Registers at the ports and the clock arrival of their leaves. Sign-off holds
+# port registers within 47 ps of the registers' mean arrival (5% of the
+# period). In run 42, the leaves of por_retimed_n and the ig_inhibit
+# registers, in the channel between the port rows, arrived on time on the
+# placed estimate and 47 to 63 ps late on the routed wiring.
+set port_register_tolerance 25e-12
+proc port_register_names {} {
+  set clock_port [get_ports clk]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {$port ne $clock_port} {
+      lappend inputs $port
+    }
+  }
+  set names [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} continue
+    dict set names [get_full_name [$pin instance]] 1
+  }
+  return $names
+}
+
+# Mean slow-corner arrival of all registers, and of the port registers on
+# each leaf, keyed by the leaf buffer
+proc port_leaf_arrivals {port_registers} {
+  set block [ord::get_db_block]
+  set arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [get_full_name [$pin instance]] [dict get $corners slow]
+  }
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [string map {\\ {}} [$inst getName]] $inst
+  }
+  set leaves [dict create]
+  dict for {name _} $port_registers {
+    if {![dict exists $arrivals $name]} continue
+    set net [[[dict get $insts $name] findITerm CLK] getNet]
+    set driver [tree_net_driver $net]
+    if {$driver eq "" || ![string match clkbuf_leaf_*_clk_regs [$driver getName]]} continue
+    dict lappend leaves [$driver getName] [dict get $arrivals $name]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  return [list $mean [dict map {leaf times} $leaves {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]]
+}
+
 # Mean slow-corner clock arrival of the registers named in a dictionary
 proc tree_sink_arrival {sinks} {
   set total 0.0
@@ -396,4 +447,81 @@ proc register_tree_instances {root} {
 
 if {[llength [info commands clock_tree_synthesis]] > 0} {
   trace add execution clock_tree_synthesis leave balance_partition_clocks
+}
+
+# Balance the port registers' leaves on the global routes, ahead of the
+# repair there. Drive a late leaf from one level further up the tree, then
+# put delay buffers ahead of it until it is back near the mean.
+proc grt_port_leaves {args} {
+  global port_register_tolerance
+  if {![info exists ::congestion_iterations] || [info exists ::grt_port_leaves_done]} return
+  set ::grt_port_leaves_done 1
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_registers [port_register_names]
+  lassign [port_leaf_arrivals $port_registers] mean leaves
+  set moved [dict create]
+  global_route -start_incremental
+  dict for {leaf arrival} $leaves {
+    if {$arrival - $mean <= $port_register_tolerance} continue
+    set buffer [$block findInst $leaf]
+    set parent [tree_net_driver [[$buffer findITerm A] getNet]]
+    if {$parent eq "" || ![string match clkbuf_* [$parent getName]]} {
+      error "$leaf: port registers [expr {($arrival - $mean) * 1e12}] ps late, with no tree buffer above"
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+    dict set moved $leaf [expr {$arrival - $mean}]
+  }
+  global_route -end_incremental -allow_congestion
+  if {[dict size $moved] == 0} {
+    log_step [format "port registers on %d leaves within %.0f ps of the mean %.1f ps on the global routes" \
+      [dict size $leaves] [expr {$port_register_tolerance * 1e12}] [expr {$mean * 1e12}]]
+    return
+  }
+  estimate_parasitics -global_routing
+  for {set round 0} {$round < 8} {incr round} {
+    lassign [port_leaf_arrivals $port_registers] mean leaves
+    set early {}
+    dict for {leaf _} $moved {
+      if {[dict get $leaves $leaf] - $mean < -$port_register_tolerance / 2} {
+        lappend early $leaf
+      }
+    }
+    if {[llength $early] == 0} break
+    global_route -start_incremental
+    foreach leaf $early {
+      set buffer [$block findInst $leaf]
+      lassign [$buffer getLocation] x y
+      set delay [add_clock_buffer clkbuf_port_delay_${leaf}_$round [[$buffer findITerm A] getNet] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [tree_output_net $delay]
+    }
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+  }
+  lassign [port_leaf_arrivals $port_registers] mean leaves
+  dict for {leaf before} $moved {
+    log_step [format "%s: port registers %+.1f ps from the mean on the global routes, %+.1f ps driven from one level up" \
+      $leaf [expr {$before * 1e12}] [expr {([dict get $leaves $leaf] - $mean) * 1e12}]]
+  }
+}
+
+# Repair slew and setup once more after the ECO's hold buffers. In run 42
+# the hold buffers left 21 pins over the slew limit at SS (hold8190/A at
+# 0.489 ns), and sign-off read the address-phase read paths 8 ps slower
+# than the ECO's extraction, where the ECO had ended at 0 ps of margin.
+proc eco_touch_up {args} {
+  if {[info procs ::mend_hold] eq "" || [info exists ::eco_touch_up_done]} return
+  set ::eco_touch_up_done 1
+  log_step "repair slew and setup after the hold buffers"
+  repair_design -slew_margin 15 -cap_margin 5
+  repair_timing -setup -setup_margin 12 -max_utilization 90
+  repair_timing -hold -hold_margin 5 -max_utilization 90 -max_buffer_percent 40
+  repair_design -slew_margin 15 -cap_margin 5
+}
+if {[llength [info commands repair_design]] > 0 && [llength [info commands cap_slvt_share]] > 0} {
+  trace add execution repair_timing enter grt_port_leaves
+  trace add execution cap_slvt_share enter eco_touch_up
 }
