@@ -40,7 +40,7 @@ signoff: gds abstract
 	for level in rbr_port rbr_switch whitney_rbr; do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) check-scan check-targets check-selftest flat-timing || status=1; \
+	$(MAKE) check-scan check-targets check-feedthrough check-sram-markers check-selftest flat-timing || status=1; \
 	exit $$status
 
 # CI: the ring port through placement, held to its sign-in checks
@@ -62,7 +62,7 @@ check_netlist = build/$(1)/$(if $(filter final,$(CHECK_STAGE)),final.v,$(CHECK_S
 SCAN_INPUTS = --top $(call check_netlist,whitney_rbr) --port $(call check_netlist,rbr_port) \
   --switch $(call check_netlist,rbr_switch) --report build/whitney_rbr/reports/scan_chains.rpt
 
-.PHONY: check-scan check-reset check-targets check-selftest cell-kinds
+.PHONY: check-scan check-reset check-targets check-feedthrough check-sram-markers check-selftest cell-kinds
 
 # scan shift through the top's eight chains
 check-scan:
@@ -77,6 +77,22 @@ check-targets:
 	@status=0; for level in $(LEVELS); do \
 	  $(OPENROAD) -python -no_splash scripts/check_floorplan.py build/$$level/$(CHECK_STAGE).odb \
 	    --only "slvt share,channels" || status=1; \
+	done; exit $$status
+
+# a partition port buffer behind each top port wired straight to a partition
+# pin, which the sign-off command's port_buffers item cannot see
+check-feedthrough:
+	$(OPENROAD) -python -no_splash -threads 1 scripts/feedthrough_buffers.py build/whitney_rbr/$(CHECK_STAGE).odb \
+	  $(PARTITION_DATABASES)
+
+# the sign-off runs' M4.W.3 markers, each on the SRAMs' own M4 supply pins,
+# which the DRC draws from the kit's SRAM abstract in place of a layout
+PARTITION_DATABASES = --partition rbr_port=build/rbr_port/$(CHECK_STAGE).odb \
+  --partition rbr_switch=build/rbr_switch/$(CHECK_STAGE).odb
+check-sram-markers:
+	@status=0; for level in $(LEVELS); do \
+	  $(OPENROAD) -python -no_splash -threads 1 scripts/sram_pin_markers.py build/signoff/$$level/drc/violations.txt \
+	    build/$$level/$(CHECK_STAGE).odb $(PARTITION_DATABASES) || status=1; \
 	done; exit $$status
 
 # placed cells of every level by kind
@@ -95,6 +111,11 @@ check-selftest:
 	  --top build/whitney_rbr/$(CHECK_STAGE).odb || status=1; \
 	$(PYTHON) scripts/flat_timing.py --selftest-parasitics || status=1; \
 	$(OPENROAD) -python -no_splash -threads 1 tests/cases/cell_kinds_broken.py build/rbr_port/$(CHECK_STAGE).odb || status=1; \
+	$(OPENROAD) -python -no_splash -threads 1 tests/cases/feedthrough_buffers_broken.py \
+	  --top build/whitney_rbr/$(CHECK_STAGE).odb --port build/rbr_port/$(CHECK_STAGE).odb \
+	  --switch build/rbr_switch/$(CHECK_STAGE).odb || status=1; \
+	$(PYTHON) tests/cases/sram_pin_markers_broken.py build/signoff/whitney_rbr/drc/violations.txt \
+	  build/whitney_rbr/$(CHECK_STAGE).odb $(PARTITION_DATABASES) || status=1; \
 	exit $$status
 
 # Pin order of every level from its routed database into doc/pins/.
