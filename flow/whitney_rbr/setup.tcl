@@ -501,6 +501,16 @@ proc grt_port_leaves {args} {
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
   }
+
+  # Legalize the delay buffers and route globally afresh. The edits leave
+  # the estimator's list of changed nets full, and repair then stops with
+  # EST-0104 (inconsistent parasitics state): only a placed estimate empties
+  # it, so make one before the global-route estimate.
+  detailed_placement
+  grt::clear_route_guides
+  global_route -congestion_iterations $::congestion_iterations -allow_congestion
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   lassign [port_leaf_arrivals $port_registers] mean leaves
   dict for {leaf before} $moved {
     log_step [format "%s: port registers %+.1f ps from the mean on the global routes, %+.1f ps driven from one level up" \
