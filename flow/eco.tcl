@@ -94,7 +94,8 @@ repair_design -slew_margin 5 -cap_margin 5
 log_step "repair timing"
 repair_timing -setup -setup_margin 8 -max_utilization 90 -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_utilization 90 -max_buffer_percent 40
-repair_timing -setup -setup_margin 0 -max_utilization 90
+set final_margin [expr {[info exists eco_final_setup_margin] ? $eco_final_setup_margin : 0}]
+repair_timing -setup -setup_margin $final_margin -max_utilization 90
 mend_hold 3
 cap_slvt_share $slvt_share
 

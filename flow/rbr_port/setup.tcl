@@ -36,3 +36,8 @@ set scan_stitching stitch_partition_chains
 # the top's own 2,900 or so flops fill the other six. With an even cut the
 # chains came out 14% apart.
 set scan_chain_shares {0.572 0.428}
+
+# End the ECO's setup repair 5 ps short of zero. Sign-off read pass_clear to
+# ring_out_flit[278] at -1.8 ps where the ECO had left +1.8 ps (runs 34,
+# 38 and 41).
+set eco_final_setup_margin 5
