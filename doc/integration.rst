@@ -793,37 +793,36 @@ Power
 -----
 
 The block takes VDD and VSS only. Its figures are given at the sign-off
-power corner, TT at 0.7 V. The top feeds its grid from 12 um square pads on
-its M9 straps, which stand for the chip's bumps. Each pad lies wholly on its
-strap, the pads of each rail are 30 um apart, and VDD and VSS are staggered
-by 15 um. That bump pitch is a requirement on the chip (Whitney-RBR
-implementation plan, Power grid). The settings are in
-``flow/whitney_rbr/setup.tcl`` and ``flow/lib/pdn.tcl``, and the positions
-below are those of the floorplan of run 36, relative to the block's origin.
+power corner, TT at 0.7 V. The top feeds its grid from 12 um square pads,
+which stand for the chip's bumps. The pads of each rail are 30 um apart, and
+VDD and VSS are staggered by 15 um in both directions. That bump pitch is a
+requirement on the chip (Whitney-RBR implementation plan, Power grid). M9
+carries 2 um straps 1 um apart, VDD and VSS in turn, so that each pad covers
+two straps of its own rail, and those two strap pieces are the pad's pin
+shapes. The settings are in ``flow/whitney_rbr/setup.tcl`` and
+``flow/whitney_rbr/floorplan.tcl``, and the positions below are those of the
+floorplan of run 43, relative to the block's origin.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Pads
-     - M9 straps, 12 um wide
+     - M9 straps, 2 um wide
      - Pad centres (um)
    * - VDD
      - 36
-     - Nine, the first from x 11.54 to 23.54 and one every 30 um, from
-       y 4.54 to 132.54
+     - One every 6 um, the first from x 3.54 to 5.54
      - x = 17.54 + 30\ *i* for *i* from 0 to 8, at y = 30, 60, 90 and 120
    * - VSS
      - 32
-     - Eight, the first from x 26.54 to 38.54 and one every 30 um, from
-       y 1.54 to 135.54
+     - One every 6 um, the first from x 0.54 to 2.54
      - x = 32.54 + 30\ *i* for *i* from 0 to 7, at y = 15, 45, 75 and 105
 
 Under M9, M8 carries 2 um straps at a 6 um pitch for each rail, and the top's
 M7 straps land on each M6 strap of the partitions, which are the partitions'
 supply pins. If the chip's bump grid cannot meet the pads, the top's M9
-straps and pads have to be built on that grid and the top's IR drop judged
-again.
+pads have to be placed on that grid and the top's IR drop judged again.
 
 .. list-table::
    :header-rows: 1
@@ -869,16 +868,14 @@ comes on top of it.
    * - ``rbr_port``
      - 0.5%
      - 3.5 mV
-     - Not yet judged by the sign-off command on the current floorplan.
-       0.98% and 0.99% on the earlier one (sign-off run 19). OpenROAD's
-       analysis of the placed port, used only to compare strap pitches, gave
-       0.34% (run 23).
+     - 0.564% and 0.569% (sign-off run 41), 0.38% and 0.33% with the macro
+       grid's M5 straps at 1.35 um (side build 44, not yet under the top)
    * - ``whitney_rbr``
      - 1.5%
      - 10.5 mV
-     - Not yet measured on the current grid. On the earlier grid VSS dropped
-       6.68% and VDD was not judged, because it was not in one piece
-       (sign-off run 22).
+     - 0.47% and 0.39% (sign-off run 43). Each partition's current enters
+       the top's grid along its supply pins, which its abstract gives in
+       5.4 um pieces.
 
 SRAM views
 ----------
@@ -919,8 +916,9 @@ Open misses
 
 Nothing is signed off. The table lists the checks that the sign-off command
 leaves open, under their row keys in the pending list, and the open items of
-the project's status without a key. A row that names run 19 or 22 describes the
-earlier floorplan, and its check has not been repeated on the current one.
+the project's status without a key. A key whose reason starts with "tool:"
+is an item that the command cannot judge on this design, and the own check
+named there stands in for it.
 
 .. list-table::
    :header-rows: 1
@@ -929,95 +927,65 @@ earlier floorplan, and its check has not been repeated on the current one.
      - Level
      - What is open
      - Run
-   * -
-     - ``whitney_rbr``
-     - The global route on the current partitions ends at 1,007 overflow
-       after 50 rounds, and its detours put setup at −1,713 ps before
-       repair, on the paths from the west band into the east ports'
-       counters. The register tree clocks the east band about 100 ps before
-       the mean arrival.
-     - 31
-   * -
-     - ``rbr_port``
-     - The ECO, extraction, GDS and sign-off run on the current floorplan
-       have not run. The detailed route stood at one violation when last
-       recorded.
-     - 28
-   * -
-     - all
-     - Flat timing on the current partitions has not run.
-     -
-   * - ``flat_timing``
-     - all
-     - Flat timing of the routed netlists fails, with functional setup at
-       −106.8 ps, functional hold at −18.8 ps and shift hold at −13.1 ps.
-     - 22
    * - ``whitney_rbr:slack``
      - ``whitney_rbr``
-     - Setup −148.4 ps on 759 endpoints, from ``ahb_haddr`` and
-       ``ahb_hwdata`` into the event counters, and hold −3.9 ps on 6.
-     - 22
-   * - ``whitney_rbr:electrical``
+     - Setup −46.2 ps at SS on 90 endpoints, the address-phase reads from
+       ``ahb_haddr`` into the read words through two hold buffers on the
+       address input. Hold passes.
+     - 43
+   * - ``whitney_rbr:electrical:slew/*``
      - ``whitney_rbr``
-     - 72 pins over the 0.32 ns slew limit, the worst at 0.457 ns on the
-       wire to the west configuration copy.
-     - 22
-   * - ``whitney_rbr:clocks``
+     - 23 pins over the 0.32 ns slew limit at SS, the worst at 0.462 ns on a
+       hold buffer of the scan hop to the east configuration copy.
+     - 43
+   * - ``whitney_rbr:electrical:port_buffers``
      - ``whitney_rbr``
-     - Spread of the pin registers 76.3 ps against 47 ps, and 133.9 ps of
-       clock slew at TT on two station registers.
-     - 22
-   * - ``whitney_rbr:ir``
+     - tool: the 1,710 ring ports wired straight to a partition pin meet the
+       partition's own port buffer, which the command does not see.
+       ``make check-feedthrough`` passes.
+     - 43
+   * - ``whitney_rbr:drc:rule/M4.W.3``
      - ``whitney_rbr``
-     - VSS drops 6.68% against 1.5%, and VDD is not judged.
-     - 22
-   * - ``whitney_rbr:grid``
+     - tool: 252 markers, all on the SRAM abstracts' 0.096 um M4 supply
+       pins, which the DRC draws in place of the SRAMs' layout.
+       ``make check-sram-markers`` passes.
+     - 43
+   * - ``whitney_rbr:macros``
      - ``whitney_rbr``
-     - Ten VDD pads lay past the ends of their M9 straps. The pads of the
-       floorplan of run 27 lie on their straps, but the grid has not been
-       judged there.
-     - 22
-   * - ``whitney_rbr:drc``
-     - ``whitney_rbr``
-     - 150 markers of M4.W.3 inside the outline of ``u_port_gcw`` at its
-       control pins. Their cause is not yet traced.
-     - 22
-   * - ``top_scan_chains``
-     - ``whitney_rbr``
-     - The routed top's chains were 14% apart. The current stitching gives
-       1,737 to 1,742 flops (run 27) and 1,739 to 1,742 flops (run 31),
-       not yet routed.
-     - 22
+     - The top is laid out with ring abstracts of the partitions (M6
+       obstruction cut to a ring, the inside blocked at the top), which
+       differ from the full abstracts that the check compares.
+     - 43
+   * - ``flat_timing``
+     - all
+     - Func setup −22.5 ps at SS on 47 endpoints, the same read paths, and
+       ``pass_clear`` 6.5 ps over the port's 350 ps input budget while the
+       whole path keeps 10.8 ps. Hold passes in both modes.
+     - 43
    * - ``rbr_port:slack``
      - ``rbr_port``
-     - Hold −11.1 ps at FF on ``scan_in[0]``, 5 endpoints.
-     - 19
+     - Setup −1.8 ps at SS from ``pass_clear``. Met in side build 44.
+     - 41, 44
    * - ``rbr_port:ir``
      - ``rbr_port``
-     - 0.98% on VDD and 0.99% on VSS against 0.5%, with the earlier strap
-       pitch of 5.4 um.
-     - 19
-   * - ``rbr_port:clocks``
-     - ``rbr_port``
-     - 125 ps of clock slew at TT against 60 ps, and a spread of 67.5 ps
-       against 47 ps, from one far leaf of the write-gate tree.
-     - 19
+     - 0.569% against 0.5%. 0.38% and 0.33% in side build 44.
+     - 41, 44
    * - ``ir_drop``
      - all
      - The summary of the three levels' drops given under `Power`_.
-     - 19, 22, 29
+     - 29, 41, 43
    * - ``rbr_switch:goals:die_area_um2``
      - ``rbr_switch``
      - 2,915 um2 against 2,350 um2. The crossbar does not route globally at
        the smaller outline.
-     - 29
+     - 40
    * - ``floorplan_utilization_rbr_switch``
      - ``rbr_switch``
      - Starting utilization 37.8% against 50%, for the same reason.
      -
    * - ``floorplan_aspect``
      - ``whitney_rbr``
-     - The strip is 2.1:1 against about 6:1. In two rows the upright SRAMs
+     - The strip is 1.95:1 against about 6:1. In two rows the upright SRAMs
        with the pass path under them set its height, and in one row the
        outer ports' request wires would be too long for the two-cycle
        decision.
@@ -1033,11 +1001,6 @@ earlier floorplan, and its check has not been repeated on the current one.
        unclocked in the shift mode. The sign-off command times them and
        found no miss there.
      - 13, 14
-   * -
-     - ``rbr_port``
-     - 2,181 hold buffers among the 12,082 placed cells at global route, most
-       on the ring and scan inputs.
-     - 26
    * - DR-21
      - ``whitney_rbr``
      - The top's M6 straps in the station channels, not yet acted on
@@ -1047,6 +1010,10 @@ earlier floorplan, and its check has not been repeated on the current one.
      - ``rbr_port``
      - The ring output's share of the budget, not yet acted on (Design
        review, DR-23).
+     -
+   * -
+     - all
+     - The hand-off views have not been built from run 43.
      -
    * -
      - all

@@ -475,7 +475,7 @@ placed instance, taps included. A record of each run is beside this table.
      - fifth pass
    * - 42
      - ``whitney_rbr``
-     - ECO, final report and GDS; sign-off running at the landing
+     - sign-off run 42: setup −10.5 at SS on 10 endpoints
      - −2.9 (final report)
      - −2.9 (final report)
      - +6.5 at FF (final report)
@@ -484,3 +484,25 @@ placed instance, taps included. A record of each run is beside this table.
      - 13,524 after the tree
      - 36,995 die
      - fifth pass
+   * - 43
+     - ``whitney_rbr``
+     - sign-off: setup −46.2 at SS on 90 endpoints, drop 0.47%, port skew met
+     - −27.7 (final report)
+     - −732.0 (final report)
+     - +6.9 at FF (final report)
+     - 0
+     - 0 after the ECO
+     - 17,667 with taps
+     - 36,995 die
+     - sixth pass
+   * - 44
+     - ``rbr_port``
+     - side build of the port's flow at this pass; sign-off: setup and drop met
+     - +7.0 (final report)
+     - 0.0
+     - +2.8 at FF (final report)
+     - 
+     - 0 after the ECO
+     - 
+     - 4,696 die
+     - sixth pass

@@ -16,69 +16,57 @@ counters.
 The routed ring port of run 34 (92.0 x 51.0 um, image from `flow/image.tcl`
 by `make gds-rbr_port`); runs 38 and 41 rebuilt it from the committed files
 with the same figures. The routed switch of run 29 is in
-doc/images/rbr_switch_routed.png. The routed top of run 42 (268.5 x 137.8 um, partitions shown as their
+doc/images/rbr_switch_routed.png. The routed top of run 43 (268.5 x 137.8 um, partitions shown as their
 abstracts, image from `flow/image.tcl` by `make gds-whitney_rbr`) is in
 doc/images/whitney_rbr_routed.png.
 
 ## Status
 
-Fifth pass, under way. **Nothing is signed off.** The partitions' figures
-come from the flow of `fc017e3` and their sign-off runs 40 (switch) and 41
-(port), rebuilt from an empty build folder; the top's from run 42 on those
-partitions with the RTL and flow of `d9bea11`. See `runs/fifth-pass.rst`
-and `runs/signoff.csv`. `.ci/run` passed on `fbe8fd7` (14 min 38 s) and `35f6d91`
-(12 min 46 s), each a clean clone with an empty HOME.
+Sixth pass, under way. **Nothing is signed off.** The partitions' signed-off
+figures come from the flow of `fc017e3` and their sign-off runs 40 (switch)
+and 41 (port); the top's from run 43 on those partitions with the flow of
+`46239e1`. The port's flow at this commit is that of side build 44,
+which closes the port's two open items but is not yet under the top. See
+`runs/sixth-pass.rst` and `runs/signoff.csv`.
 
-- Ring port (sign-off run 41, the figures of runs 34 and 38 to the
-  picosecond): SIGNOFF OPEN. Setup misses by 1.8 ps at SS on five
-  endpoints from `pass_clear` and the static drop is 0.564% (VDD) and 0.569%
-  (VSS) against 0.5% at an SRAM of the row; every other check passes. A
-  grid study on run 41's databases traced most of the drop to the SRAMs'
-  own M4 rails between the macro grid's M5 straps, and gave 0.381% and
-  0.335% with those straps at a 1.35 um pitch; the next port run takes it.
-- Transfer switch (sign-off run 40, equal to run 37): SIGNOFF OPEN, with
-  only its die-area goal open (2,914.8 against 2,350 um2). Setup +7.6 ps
-  at SS, hold +13.5 ps at FF, static drop within 0.5%, DRC clean.
-- Top (run 42, the first routed top since run 22): routed without a
-  violation; the flow's final report reads setup -2.9 ps at SS on one
-  endpoint and hold +6.5 ps at FF, against -148.4 ps and -3.9 ps in
-  sign-off run 22. Its sign-off run (`signoff run signoff/whitney_rbr.toml
-  -j 8 --record`) passed 21 checks, LVS,
-  equivalence, gate-level simulation, routing and power among them, and
-  left open: setup -10.5 ps at SS on 10 of 9,347 endpoints (address-phase
-  reads into the read words), 21 pins over the slew limit at SS and 1,710
-  feedthrough ports without a buffer of the top's, port skew 63.4 ps
-  against 47.05 on 3 of 289 registers, and static drop 3.24% (VDD) and
-  2.31% (VSS) against 1.5%. Its `macros` check fails on the M6
-  obstruction of the ring abstracts that the top is laid out with, now a
-  pending row, and its `grid` check fails only on the stale pending row
-  of run 22, now removed. Its DRC, which ended after the
-  other checks, found 252 M4.W.3 markers in the top's wiring and 17 M9.W.5
-  markers at the 12 um bump shapes on the 2 um-limited M9. The run's
-  verdict was SIGNOFF FAIL on `macros` and `grid`, the two rows set right
-  in this landing, with ir, drc, slack, clocks, electrical and levels
-  open. Flat
-  timing of all three levels' routed netlists with their parasitics: func
-  setup -10.7 ps on 2 endpoints to `ahb_hrdata`, func and shift hold and
-  shift setup met; the scan shift through the eight routed chains (1,738
-  to 1,742 flops) passes.
+- Ring port (sign-off run 41): SIGNOFF OPEN on setup (−1.8 ps at SS from
+  `pass_clear`) and static drop (0.569% against 0.5%). Side build 44, with
+  the macro grid's M5 straps at 1.35 um and the ECO's last setup repair
+  ending 5 ps short of zero, passes both under the sign-off command: setup
+  and hold met, drop 0.38% (VDD) and 0.33% (VSS). Its DRC, LVS, clocks and mutants pass too.
+- Transfer switch (sign-off run 40): SIGNOFF OPEN, with only its die-area
+  goal open (2,914.8 against 2,350 um2). Setup +7.6 ps at SS, hold +13.5 ps
+  at FF, static drop within 0.5%, DRC clean.
+- Top (run 43): routed and repaired without a router violation. Its
+  sign-off run passes 28 checks, among them LVS, equivalence, gate-level
+  simulation, routing, power, the grid, the static drop (0.47% VDD, 0.39%
+  VSS against 1.5%, from 3.24% and 2.31% in run 42) and the clocks (port
+  skew within 47.05 ps, from 63.4 ps). Its DRC finds only the 252 M4.W.3 markers on the SRAM abstracts' pins; M9.W.5 no longer fires. Open: setup −46.2 ps
+  at SS on 90 endpoints (−10.5 ps on 10 in run 42), on the address-phase
+  reads into the read words through two of the ECO's hold buffers on
+  `ahb_haddr[4]`; 23 pins over the slew limit at SS; the `macros` check on
+  the ring abstracts; and the two items that the command cannot judge and
+  own checks stand in for (port buffers behind feedthrough ports, DRC
+  markers on the SRAM abstracts' pins). Flat timing: func setup −22.5 ps
+  on 47 endpoints, hold met in both modes. The scan shift through the eight
+  routed chains (1,738 to 1,742 flops) passes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup −1.8 ps at SS, hold +5.1 ps at FF; switch: setup +7.6 ps, hold +13.5 ps; top: setup −10.5 ps at SS on 10 endpoints, hold met (sign-off run 42); flat −10.7 ps, hold met | sign-off runs 41, 40, 42 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup −1.8 ps at SS, hold +5.1 ps at FF (met in side build 44); switch: setup +7.6 ps, hold +13.5 ps; top: setup −46.2 ps at SS on 90 endpoints, hold met; flat −22.5 ps, hold met | sign-off runs 41, 44, 40, 43; flat timing on run 43 |
 | Clock, shift | 10 ns | port: setup +4.89 ns; switch: passes | sign-off runs 41, 40 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
 | Through latency | at most 4 cycles | 3 | bench `latency` |
 | Transfer latency | at most 13 cycles | 10 | bench `latency` |
 | Starting utilization | port 54%, switch 50% | port 54.1%; switch 37.8%, whose crossbar does not route globally at 50% | floorplan check, runs 23 and 24 |
-| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off runs 41, 40; run 42 |
+| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off runs 41, 40, 43 |
 | Aspect ratio | about 6:1 | 1.95:1 | run 36 |
 | Plain channels | at most 12 um | station channels 10.032 um, middle channel 4.056 um, end margins 10.176 um | run 36 |
-| Layers | partitions M1–M6, top to M7, M8–M9 power | port and switch routed on M2–M6, top on M2–M7 | sign-off runs 41, 40; run 42 |
-| Static IR drop | 0.5% per partition, 1.5% top | port 0.569% on VSS (open); switch within 0.5%; top 3.24% on VDD, 2.31% on VSS (open) | sign-off runs 41, 40, 42 |
-| Scan | eight top chains, balanced | 1,738 to 1,742 flops (0.2% apart), shifted through the routed netlists | run 42, `make check-scan` |
-| Cells | about 112,000 placed | port 11,115 (x4), switch 11,681 and top about 14,900 of its own | runs 34, 26, 36 |
+| Layers | partitions M1–M6, top to M7, M8–M9 power | port and switch routed on M2–M6, top on M2–M7, M8 and M9 power straps of 2 um | sign-off runs 41, 40, 43 |
+| Static IR drop | 0.5% per partition, 1.5% top | port 0.569% on VSS (open; 0.38% and 0.33% in side build 44); switch within 0.5%; top 0.47% on VDD, 0.39% on VSS | sign-off runs 41, 44, 40, 43 |
+| Scan | eight top chains, balanced | 1,738 to 1,742 flops (0.2% apart), shifted through the routed netlists | run 43, `make check-scan` |
+| Cells | about 112,000 placed | port 11,115 (x4), switch 11,681 and top 17,667 of its own with taps (13,854 standard cells) | runs 34, 26, 43 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | CI |
 | Power | | port 60.3 mW (49.5 mW in its SRAMs), switch 9.86 mW on the workload run | sign-off runs 41, 40 |
 | Mutants | 26 of 30, 14 of 20 | port 28 of 30, switch 29 of 30, top 29 of 30 (the survivors are caught by the white-box bench) | sign-off runs 41, 40; CI on `fbe8fd7` |
@@ -87,28 +75,35 @@ and `runs/signoff.csv`. `.ci/run` passed on `fbe8fd7` (14 min 38 s) and `35f6d91
 
 Closed in this landing:
 
-- The top's data-phase read path: the read words of the ports that are not
-  addressed are zeroed in the address phase, and the data phase merges the
-  four words under one registered enable. Read timing at the pins is
-  unchanged. The top then routed globally with setup met after the repair
-  (run 42), and routed in detail without a violation.
-- A top mutant that counted events at edges 2 and 3 of a reset survived the
-  bench; the bench now reads a counting counter during reset, and the
-  interface specification states what `ahb_hrdata` shows in the first
-  cycle of an ERROR response to a counter read.
-- Both partitions rebuilt from an empty build folder once more gave their
-  earlier sign-off figures exactly (runs 40 and 41).
+- The top's static drop: 0.47% (VDD) and 0.39% (VSS) against 1.5% in
+  sign-off run 43. The partitions' abstracts give their supply pins in
+  5.4 um pieces, since the drop analysis feeds a block's current into the
+  middle of each pin shape (3.24% in run 42 came from the port's 86 mA
+  entering at the middle of its ten M6 straps).
+- The top's M9 straps are 2 um wide, so M9.W.5 no longer fires at them; the
+  bump pads keep their 30 um lattice and take the strap pieces under them as
+  pin shapes.
+- The top's port skew passes: the leaves of `por_retimed_n` and the
+  `ig_inhibit` registers in the middle channel, 58 ps late on global routes,
+  are driven from one level up and delayed back with buffers.
+- The 252 M4.W.3 markers of run 42 are traced to the SRAM abstract's own
+  0.096 um M4 supply pins, which the DRC draws in place of the SRAMs'
+  missing layout, and the 1,710 feedthrough ports to the partitions' own
+  port buffers. Both are `tool:` rows, with `make check-sram-markers` and
+  `make check-feedthrough` standing in.
+- The port's two open items pass in side build 44 (flow of this commit).
 
 Open, and listed in `signoff/pending` where a check judges them:
 
-- Top: setup -10.5 ps at SS (address-phase reads into the read words),
-  slew on 21 pins and the feedthrough ports' buffers, port skew on 3
-  registers (`por_retimed_n` among them), static drop 3.24% and 2.31%
-  against 1.5%, the `macros` check on the ring abstracts, DRC (M4.W.3 and
-  the M9 bump shapes), flat func setup -10.7 ps, and the
-  hand-off views, which were not built from run 42.
-- Port: setup −1.8 ps at SS and the static drop of 0.569% against 0.5%
-  (the macro grid's M5 straps at 1.35 um in the next port run).
+- Top: setup −46.2 ps at SS on 90 endpoints. The ECO's hold buffers on
+  `ahb_haddr[4]` (hold8537 and hold8572, 90.6 ps at SS) lie ahead of the
+  read-word decode, and the ECO's route took its setup from +12.2 ps (its
+  own estimate after repair) to −27.7 ps. The ECO touch-up of this pass did
+  not help setup, and its slew repair left the 23 slew pins as they were.
+- Top: the `macros` check on the ring abstracts, flat func setup −22.5 ps,
+  and the hand-off views, which were not built from run 43.
+- Port: run 41 stays the signed-off port until the top is built on side
+  build 44.
 - Switch: its die area (2,914.8 um2) and starting utilization (37.8%).
 - Release 1.0: `make signoff` from an empty build folder, then `signoff run
   --release` for each level and the tag.
@@ -132,6 +127,7 @@ measure.
 | `make gds` | Every level through the clock tree, routing, extraction and GDS, the top on the routed partitions' views |
 | `make signoff` | `make gds`, then the sign-off command on every level and the own checks below |
 | `make check-reset`, `check-scan`, `check-targets`, `check-selftest` | Four-state reset simulation, scan shift through the top's chains, SLVT share and plain channels, and the checks on broken inputs |
+| `make check-feedthrough`, `check-sram-markers` | Stand-ins for two items the sign-off command cannot judge (`tool:` rows): a partition port buffer behind each top port wired straight to a partition pin, and every M4.W.3 marker of a sign-off run on an SRAM's own supply pins |
 | `make flat-timing` | Flat timing of the three levels' netlists against the partition budgets |
 | `make clock-report` | Insertion delay and skew at the partition boundaries (`CLOCK_REPORT_ARGS=--placed-top` before the top is routed) |
 | `python3 tb/run_white_box.py` | The white-box bench: class-copy upsets and credit counts against the rules |
