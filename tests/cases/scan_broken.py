@@ -74,11 +74,23 @@ def break_top(text, expected):
     """The top netlist with four chains broken, and what the check must say of each chain."""
     netlist = Netlist(text)
 
-    # cut chain 2 at its third top flop
-    cut = netlist.top_flops(2, 3)[2]
+    # Pick two chains, other than 0 and 4, that begin with top flops. A chain
+    # may begin in a partition instead, as chain 2 does in run 43.
+    starts = {}
+    for chain in (2, 6, 1, 3, 5, 7):
+        try:
+            starts[chain] = netlist.top_flops(chain, 4)
+        except ValueError:
+            continue
+    if len(starts) < 2:
+        raise ValueError(f"only chains {sorted(starts)} begin with four top flops")
+    cut_chain, skip_chain = list(starts)[:2]
 
-    # take the third top flop of chain 6 off the chain
-    before, skipped, after = netlist.top_flops(6, 4)[1:4]
+    # cut one chain at its third top flop
+    cut = starts[cut_chain][2]
+
+    # take the third top flop of the other off the chain
+    before, skipped, after = starts[skip_chain][1:4]
     edits = [(netlist.instances[cut][2], "SI", "1'b0"),
              (netlist.instances[after][2], "SI", netlist.instances[skipped][1]["SI"])]
     for span, pin, value in sorted(edits, key=lambda edit: edit[0][0], reverse=True):
@@ -88,12 +100,12 @@ def break_top(text, expected):
     text = swap_tokens(text, "scan_in[0]", "scan_in[4]")
 
     changes = [f"scan_in[0] and scan_in[4] swapped",
-               f"SI of {cut} (chain 2) tied low",
-               f"{skipped} (chain 6, after {before}) bypassed"]
+               f"SI of {cut} (chain {cut_chain}) tied low",
+               f"{skipped} (chain {skip_chain}, after {before}) bypassed"]
     expectations = {0: "carries the pattern of scan_in[4]",
                     4: "carries the pattern of scan_in[0]",
-                    2: "never carries",
-                    6: f"comes out after {expected[6] - 1} cycles, not {expected[6]}"}
+                    cut_chain: "never carries",
+                    skip_chain: f"comes out after {expected[skip_chain] - 1} cycles, not {expected[skip_chain]}"}
     return text, changes, expectations
 
 

@@ -110,6 +110,9 @@ Open, and listed in `signoff/pending` where a check judges them:
 - The SRAMs' pin-edge rows are 8 um against 15 um. The strip is 1.95:1
   against about 6:1. Design review DR-21 and DR-23 are not yet acted on.
 - The white-box bench's checks are not run by the sign-off command.
+- `make check-selftest` fails in its scan case: on the routed top of run 43
+  every chain begins in a partition, and the case's walk from `scan_in`
+  finds no top flop to break. The scan shift itself passes.
 
 ## Using it
 
