@@ -1013,9 +1013,11 @@ named there stands in for it.
      -
    * -
      - all
-     - The hand-off views have not been built from run 43.
-     -
-   * -
-     - all
      - The white-box bench's checks are not run by the sign-off command.
      -
+   * - ``scan_selftest``
+     - ``whitney_rbr``
+     - The broken-netlist case of ``make check-selftest`` cannot be built on
+       the routed top, whose chains all begin in a partition. The scan shift
+       passes on all eight chains.
+     - 43

@@ -183,6 +183,11 @@ flops), ``make cell-kinds`` counts 13,854 standard cells in the top (216
 hold buffers, 2,368 other repair buffers), and ``make check-feedthrough``
 passes on all 1,710 feedthrough ports.
 
+``make handoff`` built the 33 hand-off views of the three levels from run
+43 and the partitions of runs 40 and 41 (HANDOFF PASS; the top's Liberty
+views give a mean clock-to-output of 465.0 ps slow, 349.4 typical and
+283.9 fast).
+
 What to do next for setup: keep hold repair off the AHB address inputs,
 whose hold the registers beside the pins can take, or give those inputs
 delay cells placed at the pin; and balance every leaf of the middle channel,

@@ -100,8 +100,9 @@ Open, and listed in `signoff/pending` where a check judges them:
   read-word decode, and the ECO's route took its setup from +12.2 ps (its
   own estimate after repair) to −27.7 ps. The ECO touch-up of this pass did
   not help setup, and its slew repair left the 23 slew pins as they were.
-- Top: the `macros` check on the ring abstracts, flat func setup −22.5 ps,
-  and the hand-off views, which were not built from run 43.
+- Top: the `macros` check on the ring abstracts and flat func setup
+  −22.5 ps. The hand-off views (`make handoff`) were built from run 43 and
+  the partitions of runs 40 and 41: 33 views, HANDOFF PASS.
 - Port: run 41 stays the signed-off port until the top is built on side
   build 44.
 - Switch: its die area (2,914.8 um2) and starting utilization (37.8%).
