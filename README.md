@@ -27,7 +27,9 @@ figures come from the flow of `fc017e3` and their sign-off runs 40 (switch)
 and 41 (port); the top's from run 43 on those partitions with the flow of
 `46239e1`. The port's flow at this commit is that of side build 44,
 which closes the port's two open items but is not yet under the top. See
-`runs/sixth-pass.rst` and `runs/signoff.csv`.
+`runs/sixth-pass.rst` and `runs/signoff.csv`. `.ci/run` passed on `1197e02`
+(12 min 15 s) and on this landing's last commit, each a clean clone with an
+empty HOME.
 
 - Ring port (sign-off run 41): SIGNOFF OPEN on setup (−1.8 ps at SS from
   `pass_clear`) and static drop (0.569% against 0.5%). Side build 44, with
