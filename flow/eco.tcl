@@ -20,12 +20,6 @@ read_platform_lefs
 source $flow_dir/$design/setup.tcl
 read_corner_libraries {slow fast}
 read_db $build_dir/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set_flow_rc
-set_flow_dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # Annotate each corner from the SPEF. Extraction annotated in the session
 # reached only one of the two corners: the routed switch read +24 ps of setup
@@ -33,6 +27,27 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_route.spef
 }
+
+# Read the constraints on the extracted wiring. The SDC takes its port
+# budgets from the register nearest the mean clock arrival as it is read
+# (at_mean_arrival), and sign-off reads it after the SPEF. Read before the
+# SPEF, it chose a register of the top whose late arrival lay 18.5 ps before
+# that of sign-off's, and every input path read that much better than at
+# sign-off (run 43: -27.7 ps against -46.2 ps on the same wiring).
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Estimate the nets that the repair adds or changes from the placement. With
+# no source set, they had no wire at all (EST-0027, wire load models, which
+# the platform lacks): run 43's repair read +12.2 ps of setup where the route
+# of its changes gave -27.7 ps, the worst through two of its hold buffers on
+# ahb_haddr[4], which took 27 and 63 ps at SS on their routed wires. The
+# extracted nets keep their SPEF.
+est::set_parasitics_src placement
 report_timing_summary 5_2_before_eco
 
 # Note each cell's master and place, to find the cells that the repair adds,
@@ -93,7 +108,11 @@ log_step "repair design"
 repair_design -slew_margin 5 -cap_margin 5
 log_step "repair timing"
 repair_timing -setup -setup_margin 8 -max_utilization 90 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_utilization 90 -max_buffer_percent 40
+# Hold buffers go only where setup keeps eco_hold_setup_margin (ps) of slack
+# on the estimate, so that the route of the changes cannot take a
+# setup-critical path below zero
+set hold_setup_margin [expr {[info exists eco_hold_setup_margin] ? $eco_hold_setup_margin : 0}]
+repair_timing -hold -hold_margin 8 -setup_margin $hold_setup_margin -max_utilization 90 -max_buffer_percent 40
 set final_margin [expr {[info exists eco_final_setup_margin] ? $eco_final_setup_margin : 0}]
 repair_timing -setup -setup_margin $final_margin -max_utilization 90
 mend_hold 3

@@ -11,9 +11,6 @@ read_platform_lefs
 source $flow_dir/$design/setup.tcl
 read_corner_libraries {slow fast}
 read_db $build_dir/5_3_eco.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 set_flow_rc
 
 # Write the final views
@@ -41,6 +38,12 @@ file delete $design.totCap
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }
+
+# Read the constraints on the extracted wiring, as sign-off does, so that
+# the port budgets count from the same register (at_mean_arrival)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Report timing on the extracted wiring
 report_timing_summary 6_final

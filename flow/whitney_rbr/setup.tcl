@@ -87,6 +87,12 @@ foreach corner {slow typical fast} {
 # followed it, hold stood at -47.3 ps against -34.4 ps before the repair.
 set grt_hold_repair 0
 
+# Keep the ECO's hold buffers off paths with less than 20 ps of setup slack
+# on its estimate. In run 43, two hold buffers on ahb_haddr[4] (90.6 ps at
+# SS after routing) took the address-phase read paths to -46.2 ps at
+# sign-off.
+set eco_hold_setup_margin 20
+
 # Route the cells beside the ECO's changes again, so that no pin of theirs
 # is left without an access point
 set eco_neighbour_reach 1.0
@@ -528,7 +534,8 @@ proc eco_touch_up {args} {
   log_step "repair slew and setup after the hold buffers"
   repair_design -slew_margin 15 -cap_margin 5
   repair_timing -setup -setup_margin 12 -max_utilization 90
-  repair_timing -hold -hold_margin 5 -max_utilization 90 -max_buffer_percent 40
+  repair_timing -hold -hold_margin 5 -setup_margin $::eco_hold_setup_margin -max_utilization 90 \
+    -max_buffer_percent 40
   repair_design -slew_margin 15 -cap_margin 5
 }
 if {[llength [info commands repair_design]] > 0 && [llength [info commands cap_slvt_share]] > 0} {

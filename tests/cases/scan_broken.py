@@ -18,28 +18,46 @@ class Netlist:
         self.loads = {}
         for match in INSTANCE.finditer(text):
             cell, name, body = match.groups()
-            pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+            pins = {}
+            for pin, net in CONNECTION.findall(body):
+                net = net.strip()
+                if net.startswith("{") and net.endswith("}"):
+                    # a bus pin, MSB first: one entry a bit, as pin[index]
+                    bits = [bit.strip() for bit in net[1:-1].split(",")]
+                    for index, bit in enumerate(reversed(bits)):
+                        pins[f"{pin}[{index}]"] = bit
+                else:
+                    pins[pin] = net
             self.instances[name] = (cell, pins, match.span())
             for pin, net in pins.items():
                 self.loads.setdefault(net, []).append((name, pin))
 
-    def next_flop(self, net, depth=4):
-        """The scan flop whose SI this net reaches, through repeaters only."""
+    def next_flop(self, net, depth=4, hops=0):
+        """The top scan flop whose SI this net reaches, through repeaters and
+        through partitions, whose chain k runs from scan_in[k] to scan_out[k]."""
         for name, pin in self.loads.get(net, []):
             if pin == "SI" and SCAN_FLOP.match(self.instances[name][0]):
                 return name
+        for name, pin in self.loads.get(net, []):
+            cell, pins, _ = self.instances[name]
+            bit = re.fullmatch(r"scan_in\[(\d+)\]", pin)
+            if bit and f"scan_out[{bit.group(1)}]" in pins and hops < 8:
+                found = self.next_flop(pins[f"scan_out[{bit.group(1)}]"], 4, hops + 1)
+                if found:
+                    return found
         if depth == 0:
             return None
         for name, pin in self.loads.get(net, []):
             cell, pins, _ = self.instances[name]
             if pin == "A" and REPEATER.match(cell) and "Y" in pins:
-                found = self.next_flop(pins["Y"], depth - 1)
+                found = self.next_flop(pins["Y"], depth - 1, hops)
                 if found:
                     return found
         return None
 
     def top_flops(self, chain, count):
-        """The first flops of a chain, from its scan_in pin."""
+        """The first top flops of a chain, from its scan_in pin, past any
+        partition that the chain enters first."""
         flops = []
         net = f"scan_in[{chain}]"
         while len(flops) < count:
@@ -74,8 +92,9 @@ def break_top(text, expected):
     """The top netlist with four chains broken, and what the check must say of each chain."""
     netlist = Netlist(text)
 
-    # Pick two chains, other than 0 and 4, that begin with top flops. A chain
-    # may begin in a partition instead, as chain 2 does in run 43.
+    # Pick two chains, other than 0 and 4, with four top flops. A chain may
+    # begin in a partition, as every chain of run 43 does: the walk then
+    # goes on from the partition's scan_out pin of the same chain.
     starts = {}
     for chain in (2, 6, 1, 3, 5, 7):
         try:
