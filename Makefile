@@ -15,6 +15,12 @@ model:
 cases:
 	python3 model/gen_cases.py
 
+# the white-box bench: class-copy upsets and credit counts, which reach
+# inside the design and so cannot be the sign-off command's bench
+.PHONY: white-box
+white-box:
+	python3 tb/run_white_box.py
+
 # function checks of every level
 bench:
 	signoff run signoff/whitney_rbr.toml --only lock,design,bench --out build/signoff/bench
@@ -40,7 +46,7 @@ signoff: gds abstract
 	for level in rbr_port rbr_switch whitney_rbr; do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) check-scan check-targets check-feedthrough check-sram-markers check-selftest flat-timing || status=1; \
+	$(MAKE) white-box check-scan check-targets check-feedthrough check-sram-markers check-selftest flat-timing || status=1; \
 	exit $$status
 
 # CI: the ring port through placement, held to its sign-in checks

@@ -21,13 +21,18 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "rbr_port"
-lef = "build/rbr_port/rbr_port.lef"
+# The top is laid out with the abstract whose M6 obstruction is cut down to
+# a ring at the outline (flow/whitney_rbr/setup.tcl, ring_abstract), and
+# blocks the inside with routing obstructions of its own: global routing
+# cut the M7 capacity over every M6 obstruction of a block. The merged GDS
+# holds the partitions whole, so DRC sees any top wire over them.
+lef = "build/whitney_rbr/rbr_port_ring.lef"
 gds = "build/rbr_port/final.gds"
 lib = { slow = "build/rbr_port/rbr_port_slow.lib", typical = "build/rbr_port/rbr_port_typical.lib", fast = "build/rbr_port/rbr_port_fast.lib" }
 
 [[macro]]
 name = "rbr_switch"
-lef = "build/rbr_switch/rbr_switch.lef"
+lef = "build/whitney_rbr/rbr_switch_ring.lef"
 gds = "build/rbr_switch/final.gds"
 lib = { slow = "build/rbr_switch/rbr_switch_slow.lib", typical = "build/rbr_switch/rbr_switch_typical.lib", fast = "build/rbr_switch/rbr_switch_fast.lib" }
 

@@ -483,6 +483,7 @@ proc grt_port_leaves {args} {
   if {[dict size $moved] == 0} {
     log_step [format "port registers on %d leaves within %.0f ps of the mean %.1f ps on the global routes" \
       [dict size $leaves] [expr {$port_register_tolerance * 1e12}] [expr {$mean * 1e12}]]
+    reread_constraints
     return
   }
   estimate_parasitics -global_routing
@@ -522,6 +523,17 @@ proc grt_port_leaves {args} {
     log_step [format "%s: port registers %+.1f ps from the mean on the global routes, %+.1f ps driven from one level up" \
       $leaf [expr {$before * 1e12}] [expr {([dict get $leaves $leaf] - $mean) * 1e12}]]
   }
+  reread_constraints
+}
+
+# Read the SDC again on the global routes' estimate, so that the port budgets
+# count from the register nearest the mean clock arrival on these wires. The
+# stage reads it before any wire is estimated, and in run 43 that choice had
+# a late arrival 18.5 ps before sign-off's on the extracted wiring (flow/eco.tcl).
+proc reread_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  log_step "constraints read again on the global routes"
 }
 
 # Repair slew and setup once more after the ECO's hold buffers. In run 42
@@ -537,6 +549,151 @@ proc eco_touch_up {args} {
   repair_timing -hold -hold_margin 5 -setup_margin $::eco_hold_setup_margin -max_utilization 90 \
     -max_buffer_percent 40
   repair_design -slew_margin 15 -cap_margin 5
+  mend_long_wire_slew
+}
+
+# Split the routed wires that break the slew limit at their middle. In the
+# ECO trial on run 43's route, 23 pins at SS stayed over 0.32 ns after every
+# slew repair: 22 event pulses from the ports' edges in the middle channel to
+# the counters in the north band, and one scan hop. Their routes go round the
+# north port through a station channel (event_pulse[15]: 7.0 kOhm and 37 fF
+# on 184 um of wire for 53 um between its pins), which the repair's own
+# estimate from the placement does not see, so it adds no repeater. A buffer
+# at the route's middle halves each part.
+proc routed_points {wire} {
+  set edges {}
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    set point [odb::dbWirePath_point_get $path]
+    set last [list [$point getX] [$point getY]]
+    while {[$itr getNextShape $shape]} {
+      set point [odb::dbWirePathShape_point_get $shape]
+      set next [list [$point getX] [$point getY]]
+      if {$next ne $last} {
+        lappend edges $last $next
+      }
+      set last $next
+    }
+  }
+  return $edges
+}
+
+# The point halfway along the routed path between two locations, in DBU
+proc route_middle {edges from to} {
+  set links [dict create]
+  foreach {a b} $edges {
+    set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    dict lappend links $a [list $b $length]
+    dict lappend links $b [list $a $length]
+  }
+  set nearest {}
+  foreach target [list $from $to] {
+    set best ""
+    foreach node [dict keys $links] {
+      set distance [expr {abs([lindex $node 0] - [lindex $target 0]) + abs([lindex $node 1] - [lindex $target 1])}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set found $node
+      }
+    }
+    lappend nearest $found
+  }
+  lassign $nearest start end
+  # Dijkstra over the route's points
+  set distance [dict create $start 0]
+  set previous [dict create]
+  set open [list $start]
+  set done [dict create]
+  while {[llength $open] > 0} {
+    set open [lsort -command [list apply {{distance a b} {
+      expr {[dict get $distance $a] < [dict get $distance $b] ? -1 : 1}}} $distance] $open]
+    set node [lindex $open 0]
+    set open [lrange $open 1 end]
+    if {[dict exists $done $node]} continue
+    dict set done $node 1
+    if {$node eq $end} break
+    foreach link [dict get $links $node] {
+      lassign $link other length
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $other] || $through < [dict get $distance $other]} {
+        dict set distance $other $through
+        dict set previous $other $node
+        lappend open $other
+      }
+    }
+  }
+  if {![dict exists $distance $end]} {
+    return {}
+  }
+  set half [expr {[dict get $distance $end] / 2.0}]
+  set node $end
+  while {[dict exists $previous $node]} {
+    set before [dict get $previous $node]
+    if {[dict get $distance $before] <= $half} {
+      set part [expr {$half - [dict get $distance $before]}]
+      lassign $before x0 y0
+      lassign $node x1 y1
+      set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set t [expr {$span > 0 ? $part / double($span) : 0.0}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $t)}] [expr {round($y0 + ($y1 - $y0) * $t)}] \
+        [dict get $distance $end]]
+    }
+    set node $before
+  }
+  return {}
+}
+
+proc mend_long_wire_slew {{dry_run 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 0} continue
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  set count 0
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getWire] eq "NULL"} continue
+    set terms [concat [$db_net getITerms] [$db_net getBTerms]]
+    if {[llength $terms] != 2} {
+      log_step "slew mend: $name has [llength $terms] pins, left to repair_design"
+      continue
+    }
+    set ends {}
+    foreach iterm [$db_net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      lappend ends [list $x $y]
+    }
+    foreach bterm [$db_net getBTerms] {
+      lassign [$bterm getFirstPinLocation] ok x y
+      lappend ends [list $x $y]
+    }
+    set middle [route_middle [routed_points [$db_net getWire]] {*}$ends]
+    if {$middle eq ""} {
+      log_step "slew mend: no path along the route of $name"
+      continue
+    }
+    lassign $middle x y length
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {!$dry_run} {
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net -location $location \
+        -buffer_name slew_mend_$count -net_name slew_mend_net_$count
+    }
+    log_step [format "slew mend: %s, %.1f um routed, buffer at (%.2f, %.2f)" $name \
+      [expr {$length / double($dbu)}] {*}$location]
+    incr count
+  }
+  log_step "slew mend: $count buffers"
 }
 if {[llength [info commands repair_design]] > 0 && [llength [info commands cap_slvt_share]] > 0} {
   trace add execution repair_timing enter grt_port_leaves
