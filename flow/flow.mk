@@ -100,6 +100,21 @@ $(BUILD_ROOT)/%/minimal.sdc:
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
+# A second ECO round, for a level with ECO_ROUNDS_LEVEL = 2: the first
+# round's routed result is extracted again in a folder of its own beside the
+# level's (so that the level's setup still finds the partitions one folder
+# up), repaired on that extraction, routed, and copied back.
+ECO_ROUNDS_whitney_rbr := 2
+define eco_round_two
+rm -rf $(BUILD_ROOT)/$(1)_eco2 && mkdir -p $(BUILD_ROOT)/$(1)_eco2
+	cp $(BUILD_ROOT)/$(1)/5_3_eco.odb $(BUILD_ROOT)/$(1)_eco2/5_route.odb
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1)_eco2 \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)_eco2/extract.log flow/extract.tcl
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1)_eco2 SDC_FILE=$(call sdc_file,$(1)) ECO_ROUND=2 \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)_eco2/eco.log flow/eco.tcl
+	cp $(BUILD_ROOT)/$(1)_eco2/5_3_eco.odb $(BUILD_ROOT)/$(1)/5_3_eco.odb
+endef
+
 # Stages of one level
 define level_rules
 $(BUILD_ROOT)/$(1)/synth.sum: FORCE $(RTL_$(1)) flow/synth.tcl flow/rtl_files.py $(LIBRARY_DIR)/libraries.done
@@ -167,7 +182,7 @@ $(BUILD_ROOT)/$(1)/5_route.odb: $(BUILD_ROOT)/$(1)/route.sum
 
 $(BUILD_ROOT)/$(1)/eco.sum: FORCE $(BUILD_ROOT)/$(1)/5_route.odb $(call sdc_file,$(1)) \
   $(wildcard flow/lib/*.tcl) flow/extract.tcl flow/eco.tcl flow/fill.tcl flow/$(1)/setup.tcl
-	$$(call update_checksum,$(ROUTE_THREADS))
+	$$(call update_checksum,$(ROUTE_THREADS)$(if $(ECO_ROUNDS_$(1)), rounds $(ECO_ROUNDS_$(1))))
 
 $(BUILD_ROOT)/$(1)/5_3_eco.odb: $(BUILD_ROOT)/$(1)/eco.sum
 	@echo "Repairing timing on the routed $(1)"
@@ -175,6 +190,7 @@ $(BUILD_ROOT)/$(1)/5_3_eco.odb: $(BUILD_ROOT)/$(1)/eco.sum
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/extract.log flow/extract.tcl
 	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/eco.log flow/eco.tcl
+	$(if $(filter 2,$(ECO_ROUNDS_$(1))),$(call eco_round_two,$(1)))
 
 $(BUILD_ROOT)/$(1)/finish.sum: FORCE $(BUILD_ROOT)/$(1)/5_3_eco.odb $(call sdc_file,$(1)) \
   $(wildcard flow/lib/*.tcl) flow/finish.tcl flow/$(1)/setup.tcl
