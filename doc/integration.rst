@@ -864,12 +864,12 @@ comes on top of it.
    * - ``rbr_switch``
      - 0.5%
      - 3.5 mV
-     - 0.39% and 0.45% (sign-off run 29)
+     - 0.39% and 0.45% (sign-off run 45)
    * - ``rbr_port``
      - 0.5%
      - 3.5 mV
-     - 0.564% and 0.569% (sign-off run 41), 0.38% and 0.33% with the macro
-       grid's M5 straps at 1.35 um (side build 44, not yet under the top)
+     - 0.38% and 0.33% (sign-off run 46), with the macro grid's M5 straps
+       at 1.35 um; the top of run 43 stands on the earlier port of run 41
    * - ``whitney_rbr``
      - 1.5%
      - 10.5 mV
@@ -950,12 +950,6 @@ named there stands in for it.
        pins, which the DRC draws in place of the SRAMs' layout.
        ``make check-sram-markers`` passes.
      - 43
-   * - ``whitney_rbr:macros``
-     - ``whitney_rbr``
-     - The top is laid out with ring abstracts of the partitions (M6
-       obstruction cut to a ring, the inside blocked at the top), which
-       differ from the full abstracts that the check compares.
-     - 43
    * - ``flat_timing``
      - all
      - Func setup −22.5 ps at SS on 47 endpoints, the same read paths, and
@@ -964,21 +958,14 @@ named there stands in for it.
      - 43
    * - ``rbr_port:slack``
      - ``rbr_port``
-     - Setup −1.8 ps at SS from ``pass_clear``. Met in side build 44.
-     - 41, 44
-   * - ``rbr_port:ir``
-     - ``rbr_port``
-     - 0.569% against 0.5%. 0.38% and 0.33% in side build 44.
-     - 41, 44
-   * - ``ir_drop``
-     - all
-     - The summary of the three levels' drops given under `Power`_.
-     - 29, 41, 43
+     - Setup −1.7 ps at SS in the functional mode on ``scan_out[1]``, one
+       of 597 output endpoints. Hold passes; the drop is 0.38% and 0.33%.
+     - 46
    * - ``rbr_switch:goals:die_area_um2``
      - ``rbr_switch``
      - 2,915 um2 against 2,350 um2. The crossbar does not route globally at
        the smaller outline.
-     - 40
+     - 45
    * - ``floorplan_utilization_rbr_switch``
      - ``rbr_switch``
      - Starting utilization 37.8% against 50%, for the same reason.
@@ -1015,9 +1002,3 @@ named there stands in for it.
      - all
      - The white-box bench's checks are not run by the sign-off command.
      -
-   * - ``scan_selftest``
-     - ``whitney_rbr``
-     - The broken-netlist case of ``make check-selftest`` cannot be built on
-       the routed top, whose chains all begin in a partition. The scan shift
-       passes on all eight chains.
-     - 43

@@ -506,3 +506,47 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 4,696 die
      - sixth pass
+   * - 45
+     - ``rbr_switch``
+     - rebuilt from its floorplan with the flow of ``6e92553``; sign-off: OPEN on its die area only
+     - +4.8 (sign-off and final report)
+     - 0.0
+     - +13.4 at FF (sign-off)
+     - 
+     - 0 after the ECO
+     - 
+     - 2,915 die, 9.86 mW
+     - seventh pass
+   * - 46
+     - ``rbr_port``
+     - rebuilt from its floorplan with the flow of ``6e92553``, route equal to side build 44; sign-off: setup open only
+     - −1.7 (sign-off), −1.4 (final report)
+     - −1.7 (sign-off)
+     - +8.2 at FF (sign-off)
+     - 
+     - 0 after the ECO
+     - 
+     - 4,696 die, 60.3 mW, 0.38% IR
+     - seventh pass
+   * - 47
+     - ``whitney_rbr``
+     - side build: the ECO of ``6e92553`` on run 43's route
+     - −7.8 (flow report), −6.7 in sign-off's order
+     - −31.8 (flow report)
+     - +7.8 at FF (flow report)
+     - 
+     - 0 after the ECO
+     - 
+     - 
+     - seventh pass
+   * - 48
+     - ``whitney_rbr``
+     - side build: a second ECO round on run 47, slew mend
+     - −2.1 (flow report), −2.3 in sign-off's order
+     - −4.2 (flow report)
+     - +6.9 at FF (flow report)
+     - 
+     - 0 after the ECO
+     - 
+     - 
+     - seventh pass

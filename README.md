@@ -22,100 +22,103 @@ doc/images/whitney_rbr_routed.png.
 
 ## Status
 
-Sixth pass, under way. **Nothing is signed off.** The partitions' signed-off
-figures come from the flow of `fc017e3` and their sign-off runs 40 (switch)
-and 41 (port); the top's from run 43 on those partitions with the flow of
-`46239e1`. The port's flow at this commit is that of side build 44,
-which closes the port's two open items but is not yet under the top. See
-`runs/sixth-pass.rst` and `runs/signoff.csv`. `.ci/run` passed on `1197e02`
-(12 min 15 s) and on this landing's last commit, each a clean clone with an
-empty HOME.
+Seventh pass, under way. **Nothing is signed off.** Both partitions were
+rebuilt from their floorplans in the main build with the flow of `6e92553`:
+switch run 45 and port run 46. The top in the main build is still run 43,
+built on the earlier partitions (runs 40 and 41) with the flow of `46239e1`,
+so its figures below come from run 43 and its sign-off run, and the top is
+to be rebuilt on runs 45 and 46. See `runs/seventh-pass.rst`,
+`runs/sixth-pass.rst` and `runs/signoff.csv`. CI: see the last line of this
+section.
 
-- Ring port (sign-off run 41): SIGNOFF OPEN on setup (−1.8 ps at SS from
-  `pass_clear`) and static drop (0.569% against 0.5%). Side build 44, with
-  the macro grid's M5 straps at 1.35 um and the ECO's last setup repair
-  ending 5 ps short of zero, passes both under the sign-off command: setup
-  and hold met, drop 0.38% (VDD) and 0.33% (VSS). Its DRC, LVS, clocks and mutants pass too.
-- Transfer switch (sign-off run 40): SIGNOFF OPEN, with only its die-area
-  goal open (2,914.8 against 2,350 um2). Setup +7.6 ps at SS, hold +13.5 ps
-  at FF, static drop within 0.5%, DRC clean.
-- Top (run 43): routed and repaired without a router violation. Its
-  sign-off run passes 28 checks, among them LVS, equivalence, gate-level
-  simulation, routing, power, the grid, the static drop (0.47% VDD, 0.39%
-  VSS against 1.5%, from 3.24% and 2.31% in run 42) and the clocks (port
-  skew within 47.05 ps, from 63.4 ps). Its DRC finds only the 252 M4.W.3 markers on the SRAM abstracts' pins; M9.W.5 no longer fires. Open: setup −46.2 ps
-  at SS on 90 endpoints (−10.5 ps on 10 in run 42), on the address-phase
-  reads into the read words through two of the ECO's hold buffers on
-  `ahb_haddr[4]`; 23 pins over the slew limit at SS; the `macros` check on
-  the ring abstracts; and the two items that the command cannot judge and
-  own checks stand in for (port buffers behind feedthrough ports, DRC
-  markers on the SRAM abstracts' pins). Flat timing: func setup −22.5 ps
-  on 47 endpoints, hold met in both modes. The scan shift through the eight
-  routed chains (1,738 to 1,742 flops) passes.
+- Transfer switch (run 45, sign-off run 45): SIGNOFF OPEN with 26 checks
+  passed, only its die-area goal open (2,914.8 against 2,350 um2). Setup
+  +4.8 ps at SS, hold +13.4 ps at FF. Its routed database is the same file
+  as run 40's.
+- Ring port (run 46, sign-off run 46): 26 checks pass, among them DRC, LVS,
+  equivalence, the grid, the static drop (0.38% VDD, 0.33% VSS against
+  0.5%), the clocks and mutants. Open: setup −1.7 ps at SS in the
+  functional mode on `scan_out[1]` (1 of 597 output endpoints), where the
+  flow's final report read −1.4 ps; with the SDC read on the extracted
+  wiring, the flow and sign-off agree within 0.3 ps (run 41: +1.8 against
+  −1.8). Hold +8.2 ps at FF. The run's verdict was FAIL only on the stale
+  pending row of the drop, now removed.
+- Top (run 43, sign-off run 43): routed without a router violation; LVS,
+  equivalence, gate-level simulation, the grid, the static drop (0.47% VDD,
+  0.39% VSS against 1.5%) and the clocks pass. Open: setup −46.2 ps at SS on
+  90 endpoints, 23 pins over the slew limit at SS, and the two items that
+  the command cannot judge (`tool:` rows, own checks standing in). The
+  `macros` check now passes with the ring abstracts named in the top's
+  configuration (`--only macros` on run 43). Flat timing: func setup
+  −22.5 ps on 47 endpoints, hold met in both modes.
+- The cause of the top's setup gap is found: the flow read the SDC before
+  the wiring, so its port budgets counted from another reference register
+  than sign-off's (18.5 ps later at sign-off), and the ECO estimated the nets
+  it changed with no wire at all. With both fixed, the ECO on run 43's route
+  (side run 47) ends at −6.7 ps on 7 endpoints in an sta session in
+  sign-off's order (−46.2 ps at sign-off on run 43). The 23 slew pins are
+  nets routed round the north port; a slew mend that splits them at the
+  route's middle is in the top's ECO and is being tried (side run 48).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup −1.8 ps at SS, hold +5.1 ps at FF (met in side build 44); switch: setup +7.6 ps, hold +13.5 ps; top: setup −46.2 ps at SS on 90 endpoints, hold met; flat −22.5 ps, hold met | sign-off runs 41, 44, 40, 43; flat timing on run 43 |
-| Clock, shift | 10 ns | port: setup +4.89 ns; switch: passes | sign-off runs 41, 40 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup −1.7 ps at SS on `scan_out[1]`, hold +8.2 ps at FF; switch: setup +4.8 ps, hold +13.4 ps; top: setup −46.2 ps at SS on 90 endpoints, hold met; flat −22.5 ps, hold met | sign-off runs 46, 45, 43; flat timing on run 43 |
+| Clock, shift | 10 ns | port and switch: pass | sign-off runs 46, 45 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
 | Through latency | at most 4 cycles | 3 | bench `latency` |
 | Transfer latency | at most 13 cycles | 10 | bench `latency` |
 | Starting utilization | port 54%, switch 50% | port 54.1%; switch 37.8%, whose crossbar does not route globally at 50% | floorplan check, runs 23 and 24 |
-| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off runs 41, 40, 43 |
+| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off runs 46, 45, 43 |
 | Aspect ratio | about 6:1 | 1.95:1 | run 36 |
 | Plain channels | at most 12 um | station channels 10.032 um, middle channel 4.056 um, end margins 10.176 um | run 36 |
-| Layers | partitions M1–M6, top to M7, M8–M9 power | port and switch routed on M2–M6, top on M2–M7, M8 and M9 power straps of 2 um | sign-off runs 41, 40, 43 |
-| Static IR drop | 0.5% per partition, 1.5% top | port 0.569% on VSS (open; 0.38% and 0.33% in side build 44); switch within 0.5%; top 0.47% on VDD, 0.39% on VSS | sign-off runs 41, 44, 40, 43 |
+| Layers | partitions M1–M6, top to M7, M8–M9 power | port and switch routed on M2–M6, top on M2–M7, M8 and M9 power straps of 2 um | sign-off runs 46, 45, 43 |
+| Static IR drop | 0.5% per partition, 1.5% top | port 0.38% on VDD, 0.33% on VSS; switch 0.39% on VDD, 0.45% on VSS; top 0.47% on VDD, 0.39% on VSS | sign-off runs 46, 45, 43 |
 | Scan | eight top chains, balanced | 1,738 to 1,742 flops (0.2% apart), shifted through the routed netlists | run 43, `make check-scan` |
 | Cells | about 112,000 placed | port 11,115 (x4), switch 11,681 and top 17,667 of its own with taps (13,854 standard cells) | runs 34, 26, 43 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | CI |
-| Power | | port 60.3 mW (49.5 mW in its SRAMs), switch 9.86 mW on the workload run | sign-off runs 41, 40 |
-| Mutants | 26 of 30, 14 of 20 | port 28 of 30, switch 29 of 30, top 29 of 30 (the survivors are caught by the white-box bench) | sign-off runs 41, 40; CI on `fbe8fd7` |
+| Power | | port 60.3 mW, switch 9.86 mW on the workload run | sign-off runs 46, 45 |
+| Mutants | 26 of 30, 14 of 20 | port 28 of 30 and 20 of 20, switch 29 of 30 and 20 of 20, top 29 of 30 (the survivors are caught by the white-box bench) | sign-off runs 46, 45; top: CI on `fbe8fd7` |
 
 ## What is closed and what is open
 
 Closed in this landing:
 
-- The top's static drop: 0.47% (VDD) and 0.39% (VSS) against 1.5% in
-  sign-off run 43. The partitions' abstracts give their supply pins in
-  5.4 um pieces, since the drop analysis feeds a block's current into the
-  middle of each pin shape (3.24% in run 42 came from the port's 86 mA
-  entering at the middle of its ten M6 straps).
-- The top's M9 straps are 2 um wide, so M9.W.5 no longer fires at them; the
-  bump pads keep their 30 um lattice and take the strap pieces under them as
-  pin shapes.
-- The top's port skew passes: the leaves of `por_retimed_n` and the
-  `ig_inhibit` registers in the middle channel, 58 ps late on global routes,
-  are driven from one level up and delayed back with buffers.
-- The 252 M4.W.3 markers of run 42 are traced to the SRAM abstract's own
-  0.096 um M4 supply pins, which the DRC draws in place of the SRAMs'
-  missing layout, and the 1,710 feedthrough ports to the partitions' own
-  port buffers. Both are `tool:` rows, with `make check-sram-markers` and
-  `make check-feedthrough` standing in.
-- The port's two open items pass in side build 44 (flow of this commit).
+- The flow reads the SDC on the extracted wiring in the ECO and the final
+  report, as sign-off does, so that the port budgets count from the same
+  reference register (`flow/eco.tcl`, `flow/finish.tcl`); the top reads it
+  again on its global routes.
+- The ECO estimates the nets that it adds or changes from the placement
+  (before, they had no wire: `EST-0027`), and the top's ECO keeps hold
+  buffers off paths with less than 20 ps of setup slack.
+- The `macros` check of the top: its configuration names the ring abstracts
+  that the top is laid out with.
+- The scan self-test follows chains through the partitions: `make
+  check-selftest` passes on the main build (top of run 43 with the
+  partitions of runs 45 and 46), its scan case included.
+- `make signoff` runs the white-box bench with the other own checks.
+- Both partitions rebuilt from their floorplans with this flow (runs 45 and
+  46); the switch's routed database is the same file as run 40's and the
+  port's the same as side build 44's.
 
 Open, and listed in `signoff/pending` where a check judges them:
 
-- Top: setup −46.2 ps at SS on 90 endpoints. The ECO's hold buffers on
-  `ahb_haddr[4]` (hold8537 and hold8572, 90.6 ps at SS) lie ahead of the
-  read-word decode, and the ECO's route took its setup from +12.2 ps (its
-  own estimate after repair) to −27.7 ps. The ECO touch-up of this pass did
-  not help setup, and its slew repair left the 23 slew pins as they were.
-- Top: the `macros` check on the ring abstracts and flat func setup
-  −22.5 ps. The hand-off views (`make handoff`) were built from run 43 and
-  the partitions of runs 40 and 41: 33 views, HANDOFF PASS.
-- Port: run 41 stays the signed-off port until the top is built on side
-  build 44.
+- Top: to be rebuilt on runs 45 and 46 with this flow, then signed off.
+  Run 43's setup (−46.2 ps at SS), its 23 slew pins and its flat func setup
+  (−22.5 ps) stand until then; side run 47 shows setup at −6.7 ps with the
+  fixed ECO, and side run 48 tries the slew mend.
+- Top: the two items that the sign-off command cannot judge, with own
+  checks standing in: `port_buffers` (still failing on signoff 1.6d, tried
+  again on run 43) and the M4.W.3 markers on the SRAM abstracts' pins.
 - Switch: its die area (2,914.8 um2) and starting utilization (37.8%).
 - Release 1.0: `make signoff` from an empty build folder, then `signoff run
-  --release` for each level and the tag.
+  --release` for each level and the tag. At this machine's speed a build
+  from empty takes about eight hours (the port's detailed route alone took
+  2 h 40 min in run 46 at 8 threads), so it spans two sessions.
 - The SRAMs' pin-edge rows are 8 um against 15 um. The strip is 1.95:1
   against about 6:1. Design review DR-21 and DR-23 are not yet acted on.
-- The white-box bench's checks are not run by the sign-off command.
-- `make check-selftest` fails in its scan case: on the routed top of run 43
-  every chain begins in a partition, and the case's walk from `scan_in`
-  finds no top flop to break. The scan shift itself passes.
+- The white-box bench's checks cannot be the sign-off command's bench, which
+  may not reach inside the design; CI and `make signoff` run them.
 
 ## Using it
 
