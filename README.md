@@ -28,8 +28,8 @@ switch run 45 and port run 46. The top in the main build is still run 43,
 built on the earlier partitions (runs 40 and 41) with the flow of `46239e1`,
 so its figures below come from run 43 and its sign-off run, and the top is
 to be rebuilt on runs 45 and 46. See `runs/seventh-pass.rst`,
-`runs/sixth-pass.rst` and `runs/signoff.csv`. CI: see the last line of this
-section.
+`runs/sixth-pass.rst` and `runs/signoff.csv`. The figures of this section
+come from commit `b9d4311` and the runs it names.
 
 - Transfer switch (run 45, sign-off run 45): SIGNOFF OPEN with 26 checks
   passed, only its die-area goal open (2,914.8 against 2,350 um2). Setup
@@ -58,7 +58,10 @@ section.
   (side run 47) ends at −6.7 ps on 7 endpoints in an sta session in
   sign-off's order (−46.2 ps at sign-off on run 43). The 23 slew pins are
   nets routed round the north port; a slew mend that splits them at the
-  route's middle is in the top's ECO and is being tried (side run 48).
+  route's middle is in the top's ECO; in side run 48, a second ECO round
+  with it left no pin over the limit and setup at −2.3 ps.
+- CI: `.ci/run` passed on `9c07c32` (15 min 26 s, a clean clone with an
+  empty HOME); later commits of this landing change records only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -106,7 +109,9 @@ Open, and listed in `signoff/pending` where a check judges them:
 - Top: to be rebuilt on runs 45 and 46 with this flow, then signed off.
   Run 43's setup (−46.2 ps at SS), its 23 slew pins and its flat func setup
   (−22.5 ps) stand until then; side run 47 shows setup at −6.7 ps with the
-  fixed ECO, and side run 48 tries the slew mend.
+  fixed ECO, and side run 48 (second round, slew mend) −2.3 ps and no slew
+  pin. The top's ECO now runs those two rounds; not yet run in the main build.
+- Port: setup −1.7 ps on `scan_out[1]` in the functional mode.
 - Top: the two items that the sign-off command cannot judge, with own
   checks standing in: `port_buffers` (still failing on signoff 1.6d, tried
   again on run 43) and the M4.W.3 markers on the SRAM abstracts' pins.
