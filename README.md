@@ -60,8 +60,8 @@ come from commit `b9d4311` and the runs it names.
   nets routed round the north port; a slew mend that splits them at the
   route's middle is in the top's ECO; in side run 48, a second ECO round
   with it left no pin over the limit and setup at −2.3 ps.
-- CI: `.ci/run` passed on `9c07c32` (15 min 26 s, a clean clone with an
-  empty HOME); later commits of this landing change records only.
+- CI: `.ci/run` passed on `9c07c32` (15 min 26 s) and on `9fd08eb`
+  (12 min 50 s), each a clean clone with an empty HOME.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
