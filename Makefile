@@ -46,7 +46,8 @@ signoff: gds abstract
 	for level in rbr_port rbr_switch whitney_rbr; do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) white-box check-scan check-targets check-feedthrough check-sram-markers check-selftest flat-timing || status=1; \
+	$(MAKE) white-box check-reset check-floorplan check-scan check-targets check-feedthrough check-sram-markers \
+	  check-selftest flat-timing || status=1; \
 	exit $$status
 
 # CI: the ring port through placement, held to its sign-in checks
@@ -68,7 +69,14 @@ check_netlist = build/$(1)/$(if $(filter final,$(CHECK_STAGE)),final.v,$(CHECK_S
 SCAN_INPUTS = --top $(call check_netlist,whitney_rbr) --port $(call check_netlist,rbr_port) \
   --switch $(call check_netlist,rbr_switch) --report build/whitney_rbr/reports/scan_chains.rpt
 
-.PHONY: check-scan check-reset check-targets check-feedthrough check-sram-markers check-selftest cell-kinds
+.PHONY: check-floorplan check-scan check-reset check-targets check-feedthrough check-sram-markers check-selftest cell-kinds
+
+# floorplan and scan targets of every level on its placed database; a
+# target listed in signoff/pending reads OPEN and does not fail
+check-floorplan:
+	@status=0; for level in $(LEVELS); do \
+	  $(OPENROAD) -python -no_splash -threads 1 scripts/check_floorplan.py build/$$level/3_place.odb || status=1; \
+	done; exit $$status
 
 # scan shift through the top's eight chains
 check-scan:

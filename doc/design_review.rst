@@ -190,8 +190,9 @@ a top delay that scales like the trees serves both corners. The top's die is 36,
 against its goal of 37,000 um2, and the port's 4,696 um2 at 54.1% against
 4,800 um2.
 
-None of the findings below is fixed yet, so each Fix entry gives the proposed
-change.
+The Fix column gives what was done about each finding, or the proposed change
+where the finding is still open. The last column names the run that shows the
+result, by its number in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -208,13 +209,18 @@ change.
        strip's outline, the grid stops with ``PDN-0107`` at the M8 strap, so
        the top's floorplan stage cannot finish.
      - high
-     - Open. M8 straps of 2.0 um at a 6.0 um pitch with the 1.0 um spacing
-       of wide M8 keep 33% of M8 for each rail, against 37% now. With them
-       the grid builds and places 36 VDD and 32 VSS bumps, each 12 um square
-       and wholly on its strap. The top's static drop is then analysed
-       again.
-     - Not covered yet. The top's floorplan stage stops on it, and no check
-       compares the strap widths with the technology before that stage.
+     - Fixed. The top's M8 straps are 2.0 um wide and 1.0 um apart, the
+       spacing of wide M8, with VDD and VSS in turn. Each rail has one strap
+       every 6.0 um, 33% of the layer. Sign-off run 42 then found the 12 um M9
+       straps over the 2 um limit of M9 (M9.W.5, 17 markers), so M9 now
+       takes the same 2.0 um straps. The bumps keep their 12 um pads on the
+       30 um lattice, and each pad's pin shapes are the two M9 straps of its
+       rail that run under it. The floorplan stage stops if a pad covers
+       fewer than two.
+     - Sign-off run 43. Its grid check passes all seven items, and the static
+       drop is 0.47% on VDD and 0.39% on VSS against 1.5%, fed over 72 VDD
+       and 64 VSS pin shapes (36 and 32 bumps). Its DRC, which ran on 76 of
+       the die's 378 windows, has no M8 or M9 width marker.
    * - DR-20
      - The west margin of 15.036 um is 313.25 M5 pitches, so in the gcw (R0)
        and lcw (MX) contexts every M5 pin of the port lands 24 nm off the
@@ -226,13 +232,18 @@ change.
        pins that face lcw's outputs at the same positions. The east
        contexts are on track.
      - medium
-     - Open. A west margin of 15.024 um (313 pitches) puts the switch at
-       117.072 um and every pin of every context on the top's tracks. The
-       east ports stay at 171.192 um, the east station channel becomes
-       10.056 um and the die 278.232 um wide.
-     - Not covered yet. A floorplan check that maps every partition pin
-       through its context onto the top's tracks on each layer would cover
-       it.
+     - Fixed, with margins of the top's own. The strip geometry that the
+       partitions read took the proposed 15.024 um (313 pitches). The top
+       then set its end margins to 10.176 um (212 pitches), to make room for
+       a 30.48 um north band within the die-area goal (Whitney-RBR
+       implementation plan, Floorplan). The west ports stand at 10.176 um,
+       the switch at 112.224 um (2,338 pitches) and the mirrored east ports
+       at 166.344 um, which puts their pins on the top's tracks as well. The
+       east station channel is 10.056 um and the die 268.536 um wide.
+     - No check covers it. The routed top of run 43 has its partitions at
+       these origins, and its detailed route ended without a violation. A
+       floorplan check that maps every partition pin through its context
+       onto the top's tracks on each layer would cover it.
    * - DR-21
      - The top's M6 straps are cut back only 1.0 um from the partitions'
        edges, so they still cross the middle 8 um of each station channel,
@@ -263,12 +274,19 @@ change.
        corner, beside lccw's high bits. The port's ``wr_*`` inputs keep at
        least 348 ps of slack on their 603 ps at the clock-tree stage.
      - medium
-     - Open. Move 100 ps of the path from the port to the switch (switch
-       380 ps, top 30 ps, port 503 ps), so that the switch's ``xout_*``
-       output delay becomes 533 ps and the port's ``wr_*`` input delay
-       410 ps.
-     - The switch's global-route timing report and sign-off timing, and the
-       port's sign-off timing for its smaller share.
+     - Fixed as proposed. The path is shared as switch 380 ps, top 30 ps
+       and port 503 ps (Whitney-RBR implementation plan, Budgets), so the
+       switch's ``xout_*`` output delay is 533 ps and the port's ``wr_*``
+       input delay 410 ps. Columns of ``S_OUT`` fixed beside the queue-write
+       pins were tried first. They met setup after the tree but overflowed
+       at global route.
+     - Run 26 routed the switch globally on the new budget with +10.9 ps of
+       setup after repair. Sign-off run 45 of the switch meets setup on
+       every output at SS (worst +10.2 ps, on ``gnt_swap[1]``), and sign-off
+       run 46 of the port on every register (worst +4.6 ps, from
+       ``pass_clear``). In the flat timing of run 43, ``xout_*`` takes
+       274.2 ps outside the switch against 533 ps, and ``wr_*`` arrives at
+       most 304.0 ps after the clock against 410 ps.
    * - DR-23
      - The port's share of the ring output path is 180 ps. At the clock-tree
        stage of the port with this floorplan, 246 of the 285 ring outputs
@@ -280,13 +298,13 @@ change.
        ``P_OUT`` spreads as far as 49 um north and 39 um west of the clock
        pin.
      - medium
-     - Open. Give the port 205 ps and the top 208 ps (global) or 333 ps
-       (local), so that the port's ``ring_out_*`` output delay becomes
-       708 ps. The longest global return path, from gcw's westmost output
-       pin to the east edge in the north band, is about 223 um, which takes
-       134 to 178 ps at 0.6 to 0.8 ps/um.
-     - The port's sign-off timing in the functional mode, and the top's
-       flat timing for the top's share.
+     - Not moved. The port keeps its 180 ps share, with a ``ring_out_*``
+       output delay of 733 ps. The miss was read at the clock-tree stage on
+       placement parasitics, and the routed port meets the share after its
+       timing repair and ECO.
+     - Sign-off run 46 of the port: all 285 ring outputs meet setup at SS in
+       the functional mode, the worst (``ring_out_flit[38]``) by 8.9 ps.
+       The top's share is timed by the flat run (runs/ records).
    * - DR-24
      - The switch outline is 44.064 by 66.15 um, 2,915 um2, against its goal
        of 2,350 um2, and its starting utilization is 37.8% against the 50%
@@ -297,11 +315,12 @@ change.
        44 um the switch's global route of this floorplan uses 76% of M3 and
        ends with 29 overflows.
      - medium
-     - No fix is proposed. The goal and the switch-side span cannot both
-       hold, so one of them has to change, and that choice also moves the
-       port's pin order and the top's die.
-     - The switch's sign-off goal ``die_area_um2``, which fails at this
-       outline.
+     - Open, and no fix is proposed. The goal and the switch-side span
+       cannot both hold, and the choice between them also moves the port's
+       pin order and the top's die. The switch keeps its 44.064 by 66.15 um
+       outline, and the miss is listed among the open sign-off items.
+     - The switch's sign-off goal ``die_area_um2``. Sign-off run 45 reads
+       2,914.8 um2 against 2,350 um2, the run's only open item.
    * - DR-25
      - The plan requires every top chain to end on a top register in the
        north band, because a chain that ends in a partition must reach the
@@ -317,8 +336,17 @@ change.
        ``scan_out`` also names a top flop as its receiver, and the stitching
        places none there.
      - low
-     - Open. End each chain behind its partition chain on a piece of the
-       top's own flops in the north band, as the plan requires, and derive
-       the switch's ``scan_out`` minimum from that flop.
-     - Not covered yet. The top's flat timing in the functional mode will
-       time ``scan_out``.
+     - Partly fixed. The top now threads each chain's share of its own
+       flops behind the partition chains, and chains 0, 2 and 4 to 7 end on
+       top flops. Chains 1 and 3 take a switch chain behind their port
+       chain, which already brings them to 1,742 flops, and the balancing
+       gives them none of the top's flops. Their ``scan_out`` pins are
+       still driven from the switch's ``scan_out`` pins, through one
+       repeater and the output buffer. The switch's pins lie about 50 um
+       below the north edge and 82 um west of the top's ``scan_out`` pins.
+       The switch's ``scan_out`` minimum still names a top flop as its
+       receiver. Ending chains 1 and 3 on top flops as well remains open.
+     - The flat timing of run 43. The switch's ``scan_out`` has 578.1 ps
+       outside it against its 663 ps budget at the slow corner (84.9 ps of
+       margin), and 79.5 ps against its 45 ps minimum at the fast corner.
+       The scan check of run 43 shifts through all eight chains.

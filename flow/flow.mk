@@ -105,6 +105,13 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 # level's (so that the level's setup still finds the partitions one folder
 # up), repaired on that extraction, routed, and copied back.
 ECO_ROUNDS_whitney_rbr := 2
+
+# The port's first round left scan_out[1] at -1.7 ps at sign-off (run 46).
+# A second round resized 19 cells, 16 of them to a faster threshold voltage,
+# on the six paths inside its 8 ps margin, and routed to +9.1 ps in 21 min
+# (side run 50).
+ECO_ROUNDS_rbr_port := 2
+
 define eco_round_two
 rm -rf $(BUILD_ROOT)/$(1)_eco2 && mkdir -p $(BUILD_ROOT)/$(1)_eco2
 	cp $(BUILD_ROOT)/$(1)/5_3_eco.odb $(BUILD_ROOT)/$(1)_eco2/5_route.odb
