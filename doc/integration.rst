@@ -868,12 +868,12 @@ comes on top of it.
    * - ``rbr_port``
      - 0.5%
      - 3.5 mV
-     - 0.38% and 0.33% (sign-off run 46), with the macro grid's M5 straps
-       at 1.35 um; the top of run 43 stands on the earlier port of run 41
+     - 0.38% and 0.33% (sign-off runs 46 and 50), with the macro grid's M5
+       straps at 1.35 um
    * - ``whitney_rbr``
      - 1.5%
      - 10.5 mV
-     - 0.47% and 0.39% (sign-off run 43). Each partition's current enters
+     - 0.32% and 0.35% (sign-off of run 49). Each partition's current enters
        the top's grid along its supply pins, which its abstract gives in
        5.4 um pieces.
 
@@ -929,38 +929,34 @@ named there stands in for it.
      - Run
    * - ``whitney_rbr:slack``
      - ``whitney_rbr``
-     - Setup −46.2 ps at SS on 90 endpoints, the address-phase reads from
-       ``ahb_haddr`` into the read words through two hold buffers on the
-       address input. Hold passes.
-     - 43
-   * - ``whitney_rbr:electrical:slew/*``
+     - Setup −16.5 ps at SS on 24 endpoints, the counter writes from the
+       registered write data and the address-phase reads from
+       ``ahb_haddr`` into the read words. Hold passes.
+     - 49
+   * - ``whitney_rbr:clocks:port_skew/*``
      - ``whitney_rbr``
-     - 23 pins over the 0.32 ns slew limit at SS, the worst at 0.462 ns on a
-       hold buffer of the scan hop to the east configuration copy.
-     - 43
+     - Port skew 52.5 ps at SS against 47.05 ps on 3 of 289 port
+       registers, ``por_retimed_n`` the latest.
+     - 49
    * - ``whitney_rbr:electrical:port_buffers``
      - ``whitney_rbr``
      - tool: the 1,710 ring ports wired straight to a partition pin meet the
        partition's own port buffer, which the command does not see.
        ``make check-feedthrough`` passes.
-     - 43
+     - 43, 49
    * - ``whitney_rbr:drc:rule/M4.W.3``
      - ``whitney_rbr``
-     - tool: 252 markers, all on the SRAM abstracts' 0.096 um M4 supply
+     - tool: 502 markers, all on the SRAM abstracts' 0.096 um M4 supply
        pins, which the DRC draws in place of the SRAMs' layout.
        ``make check-sram-markers`` passes.
-     - 43
+     - 43, 49
    * - ``flat_timing``
      - all
-     - Func setup −22.5 ps at SS on 47 endpoints, the same read paths, and
-       ``pass_clear`` 6.5 ps over the port's 350 ps input budget while the
-       whole path keeps 10.8 ps. Hold passes in both modes.
-     - 43
-   * - ``rbr_port:slack``
-     - ``rbr_port``
-     - Setup −1.7 ps at SS in the functional mode on ``scan_out[1]``, one
-       of 597 output endpoints. Hold passes; the drop is 0.38% and 0.33%.
-     - 46
+     - Func setup −24.9 ps at SS on 34 endpoints, func hold −12.0 ps and
+       shift hold −5.1 ps at FF on top inputs into top registers, and
+       ``pass_clear`` 17 ps over the port's 350 ps input budget while the
+       whole path keeps 12.3 ps.
+     - 49
    * - ``rbr_switch:goals:die_area_um2``
      - ``rbr_switch``
      - 2,915 um2 against 2,350 um2. The crossbar does not route globally at
@@ -992,11 +988,6 @@ named there stands in for it.
      - ``whitney_rbr``
      - The top's M6 straps in the station channels, not yet acted on
        (Design review, DR-21).
-     -
-   * - DR-23
-     - ``rbr_port``
-     - The ring output's share of the budget, not yet acted on (Design
-       review, DR-23).
      -
    * -
      - all

@@ -550,3 +550,25 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 
      - seventh pass
+   * - 49
+     - ``whitney_rbr``
+     - rebuilt from its floorplan on runs 45 and 46 with the flow of ``bde6bd0``, two ECO rounds; finish and sign-off in a side copy
+     - −16.5 (flow report after the second round)
+     - −136.9 (flow report)
+     - +7.9 at FF (flow report)
+     - 
+     - 0 after each ECO round
+     - 17,846 with taps
+     - 36,995 die
+     - eighth pass
+   * - 50
+     - ``rbr_port``
+     - side build: a second ECO round on run 46, then finish and stream by ``make``; sign-off: every check passes but the stale pending row
+     - +7.2 (sign-off), +9.2 (final report)
+     - 0.0
+     - +8.3 at FF (sign-off)
+     - 
+     - 0 after the ECO
+     - 
+     - 4,696 die, 60.3 mW
+     - eighth pass
