@@ -56,7 +56,8 @@ section come from commit `7ea4dfe` and the runs it names. See
   hold −5.1 ps, the hold misses on top inputs into top registers.
 - A release build from an empty folder of `7ea4dfe` is under way outside
   the checkout (the port had reached its ECO).
-- CI: see the last line of this section.
+- CI: `.ci/run` passed on `e2a89b5` (14 min 57 s), a clean clone with an
+  empty HOME.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
