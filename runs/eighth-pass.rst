@@ -53,11 +53,10 @@ route agree within 0.2 ps.
 The ECO's estimate of the nets it changes
 -----------------------------------------
 
-The repair reads every net from the SPEF until it changes the net, and then
-from its estimate of the net, which the placement gives (Steiner tree, the
-platform's mean signal resistance and capacitance). A pin swap or a resize
-is enough to change a net. On the top, the estimate is much shorter than the
-route. Each net of run 49's first-round result with a cell of the ECO on
+The nets that the repair creates (a buffer's output, a clone's output) have
+no SPEF, and the repair estimates them from the placement (Steiner tree,
+the platform's mean signal resistance and capacitance). On the top, that
+estimate is much shorter than the route. Each net of run 49's first-round result with a cell of the ECO on
 it, or at least 10 um across, was timed at SS three ways: from the
 extraction of its route, from the placement, and from a global route of the
 whole design made with the flow's settings (15% of each layer held back, 50
@@ -92,7 +91,7 @@ The 1,259 other nets of 10 um or more gave the same picture. The largest
 ratios are nets that the detailed router took round the north ports, as it
 did the event wires of run 43: ``net8704`` spans 57 um, and its wire delay is
 9.3 ps on the placement, 94.3 ps on the global route and 121.4 ps routed.
-Such a net turns one pin swap into an apparent gain of tens of ps. On run
+On run
 48's result, the address-phase read path into ``port_word[92]`` had a 72 um
 net (``_05409_``) of 12.7 fF and 18.8 ps on the placement, 17.5 fF and 25.6
 ps on the global route, and 20.9 fF and 36.9 ps routed. Both estimates are
@@ -111,6 +110,41 @@ not made. Estimating the changed nets from their global routes
 with ``RSZ-0074``: the repair could not build a tree from the global route
 of ``net6241``, ten pins within 10 um, both on the saved guides and after a
 new global route of the whole design. Neither change is in the flow.
+
+The reconnected nets keep their old extraction
+----------------------------------------------
+
+The three trials above gave exactly the same repair (one buffer, one
+cloned gate, three pin swaps, +9.094 ps), so the repair did not read the
+changed nets from any estimate. A session on run 47's routed result and its
+SPEF, in sign-off's order, swapped the two inputs of ``u_regs.cell_382`` by
+hand, as the repair's pin swap does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the swap
+     - After the swap
+   * - Setup at ``port_word[92]``
+     - −6.6 ps
+     - +18.5 ps (another path now the worst)
+   * - Path through ``cell_382``
+     - −6.6 ps
+     - +48.3 ps
+   * - Wire delay from ``cell_117/Y`` to ``cell_382``
+     - 36.8 ps (pin A)
+     - 0.0 ps (pin B), with the net's 20.1 fF of wire still loaded
+
+The net keeps the parasitic network that the SPEF gave it, and that
+network has no node at the pin that the swap connected, so the timer sees
+that connection with no wire at all. The same holds wherever the repair
+connects a pin of an extracted net anew: a pin swap, a buffer's input or a
+clone. Run 48 routed this swap to −2.2 ps (+4.4 ps), where the repair had
+counted at least +25 ps. Resizing and threshold-voltage swaps keep every
+connection, which is why the port's second round (only such moves) ended
+within 0.2 ps of its estimate. The shortness of the placement estimate
+(above) adds to this on the nets that the repair creates.
 
 Run 49: the top on the partitions of runs 45 and 46
 ---------------------------------------------------
@@ -257,11 +291,11 @@ port's detailed route when this record was written.
 What is open
 ------------
 
-- The top's setup (−16.5 ps). The ECO's estimate of the nets that it
-  changes is short of their routes, and the top's global route reads less
-  congestion than its detailed route meets (−22.3 ps at global route,
-  −54.1 ps routed). Estimating from global routes needs a way past
-  ``RSZ-0074``.
+- The top's setup (−16.5 ps). The ECO's repair reads every pin that it
+  connects anew on an extracted net with no wire; its moves must either
+  keep connections (sizing, threshold voltage) or have the changed nets
+  estimated again. The top's global route also reads less congestion than
+  its detailed route meets (−22.3 ps at global route, −54.1 ps routed).
 - The top's port skew (``por_retimed_n``, 52.5 ps against 47.05 ps).
 - Flat hold from the top's inputs into top registers, and the
   ``pass_clear`` and ``xin_*`` budgets.

@@ -45,13 +45,14 @@ section come from commit `7ea4dfe` and the runs it names. See
   equivalence, gate-level simulation, grid and routing pass, and DRC shows
   only the M4.W.3 markers on the SRAM abstracts' pins. New miss: port skew
   52.5 ps against 47.05 ps on 3 of 289 port registers (`por_retimed_n`).
-- Why the top's ECO reads better than its route: a net that the repair
-  changes loses its extracted wiring and is estimated from the placement,
-  and on the top a changed net's routed wire delay is 1.2 to 1.8 times that
-  estimate at the median and up to 13 times on nets detoured round the north
-  ports. Both rounds of run 49 ended at +12.4 and +8.1 ps on their estimates
-  and at −18.6 and −16.5 ps routed. Estimating from global routes sees the
-  detours but stops with `RSZ-0074` on one net; not yet in the flow.
+- Why the top's ECO reads better than its route: an extracted net keeps
+  its SPEF network when the repair connects one of its pins anew (pin swap,
+  buffer, clone), and the timer then sees that connection with no wire. A
+  single pin swap done by hand on run 47's result moved a read path from
+  −6.6 to +48.3 ps on the timer, and its route gave −2.2 ps. Both ECO rounds
+  of run 49 ended at +12.4 and +8.1 ps on the repair's reading and at −18.6
+  and −16.5 ps routed. The port's second round, which only resized cells,
+  ended within 0.2 ps of its reading.
 - Flat timing of run 49: func setup −24.9 ps, func hold −12.0 ps and shift
   hold −5.1 ps, the hold misses on top inputs into top registers.
 - A release build from an empty folder of `7ea4dfe` is under way outside
@@ -93,14 +94,15 @@ Closed in this landing:
 - `make signoff` also runs the four-state reset and the floorplan checks
   of every level (`make check-floorplan`). The cell-kinds report knows the
   slew mend's buffers.
-- The cause of the ECO's optimism on the top is measured (runs/eighth-pass).
+- The cause of the ECO's optimism on the top is found: reconnected pins of
+  extracted nets read no wire (runs/eighth-pass).
 
 Open, and listed in `signoff/pending` where a check judges them:
 
 - Top: setup −16.5 ps at SS (run 49) and port skew 52.5 ps against 47.05
-  ps. The ECO's estimate of changed nets and the top's global route, which
-  reads less congestion than the detailed route meets, are the causes to
-  work on.
+  ps. The ECO's stale wiring on reconnected pins, and the top's global
+  route, which reads less congestion than the detailed route meets, are the
+  causes to work on.
 - Flat timing: func setup −24.9 ps, func hold −12.0 ps and shift hold
   −5.1 ps (run 49), and the `pass_clear` and switch `xin_*` budgets.
 - The main build's top ECO stage failed after saving its result (see
