@@ -57,7 +57,7 @@ section come from commit `7ea4dfe` and the runs it names. See
   hold −5.1 ps, the hold misses on top inputs into top registers.
 - A release build from an empty folder of `7ea4dfe` is under way outside
   the checkout (the port had reached its ECO).
-- CI: `.ci/run` passed on `e2a89b5` (14 min 57 s), a clean clone with an
+- CI: `.ci/run` passed on `15e5d18` (15 min 34 s) and `e2a89b5` (14 min 57 s), each a clean clone with an
   empty HOME.
 
 | Target | Specification | Measured | Run |
