@@ -285,8 +285,11 @@ Release build
 -------------
 
 A build from an empty folder of ``7ea4dfe`` was started in a folder of its
-own with ``make gds-rbr_port abstract-rbr_port``. It had reached the
-port's detailed route when this record was written.
+own with ``make gds-rbr_port abstract-rbr_port``, at the flow's thread
+counts. The port finished in 4 h 24 min: its routed database is the same
+file as run 46's and its ECO result the same file as side run 50's (``cmp``),
+and its final report reads +9.2 ps of setup and +8.3 ps of hold. The switch
+was started after it and had reached its ECO when this record was written.
 
 What is open
 ------------

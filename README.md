@@ -56,7 +56,8 @@ section come from commit `7ea4dfe` and the runs it names. See
 - Flat timing of run 49: func setup −24.9 ps, func hold −12.0 ps and shift
   hold −5.1 ps, the hold misses on top inputs into top registers.
 - A release build from an empty folder of `7ea4dfe` is under way outside
-  the checkout (the port had reached its ECO).
+  the checkout. Its port is done and is the same routed and ECO database
+  as runs 46 and 50 (final report +9.2 ps); the switch had reached its ECO.
 - CI: `.ci/run` passed on `15e5d18` (15 min 34 s) and `e2a89b5` (14 min 57 s), each a clean clone with an
   empty HOME.
 
