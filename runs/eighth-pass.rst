@@ -146,6 +146,35 @@ connection, which is why the port's second round (only such moves) ended
 within 0.2 ps of its estimate. The shortness of the placement estimate
 (above) adds to this on the nets that the repair creates.
 
+Side run 51 repeated run 48's second round on the same copy of run 47's
+result with the setup repairs held to moves that keep every connection
+(``repair_timing -skip_pin_swap -skip_gate_cloning -skip_buffering
+-skip_buffer_removal``, a trial setting, not in the flow). Hold repair and
+the slew mend were left as they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 48
+     - Run 51
+   * - Setup at the end of the repair (its reading)
+     - +9.1 ps (1 buffer, 1 clone, 3 pin swaps)
+     - −1.4 ps (31 resizes)
+   * - Setup after the route, flow report
+     - −2.1 ps (TNS −4.2)
+     - +1.1 ps (TNS 0.0)
+   * - Hold at FF, flow report
+     - +6.9 ps
+     - +6.3 ps
+   * - Route
+     - 0 violations in 84 min at 4 threads
+     - 0 violations in 68 min at 4 threads
+
+With only connection-keeping moves the repair's reading and its route agree
+within 2.5 ps, and the round ends with setup met in the flow's report. Run
+51 has no sign-off run.
+
 Run 49: the top on the partitions of runs 45 and 46
 ---------------------------------------------------
 
@@ -295,9 +324,9 @@ What is open
 ------------
 
 - The top's setup (−16.5 ps). The ECO's repair reads every pin that it
-  connects anew on an extracted net with no wire; its moves must either
-  keep connections (sizing, threshold voltage) or have the changed nets
-  estimated again. The top's global route also reads less congestion than
+  connects anew on an extracted net with no wire; its setup moves must keep
+  connections (sizing, threshold voltage, as in side run 51) or have the
+  changed nets estimated again. The top's global route also reads less congestion than
   its detailed route meets (−22.3 ps at global route, −54.1 ps routed).
 - The top's port skew (``por_retimed_n``, 52.5 ps against 47.05 ps).
 - Flat hold from the top's inputs into top registers, and the

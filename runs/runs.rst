@@ -572,3 +572,14 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 4,696 die, 60.3 mW
      - eighth pass
+   * - 51
+     - ``whitney_rbr``
+     - side build: run 48's second round with setup moves that keep every connection
+     - +1.1 (flow report)
+     - 0.0 (flow report)
+     - +6.3 at FF (flow report)
+     - 
+     - 0 after the ECO
+     - 
+     - 
+     - eighth pass

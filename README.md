@@ -52,7 +52,9 @@ section come from commit `7ea4dfe` and the runs it names. See
   −6.6 to +48.3 ps on the timer, and its route gave −2.2 ps. Both ECO rounds
   of run 49 ended at +12.4 and +8.1 ps on the repair's reading and at −18.6
   and −16.5 ps routed. The port's second round, which only resized cells,
-  ended within 0.2 ps of its reading.
+  ended within 0.2 ps of its reading, and side run 51, run 48's top round
+  with setup moves that keep connections, read −1.4 ps and routed to
+  +1.1 ps (flow report, no sign-off yet).
 - Flat timing of run 49: func setup −24.9 ps, func hold −12.0 ps and shift
   hold −5.1 ps, the hold misses on top inputs into top registers.
 - A release build from an empty folder of `7ea4dfe` is under way outside
