@@ -106,15 +106,29 @@ global_route -start_incremental
 # this size.
 log_step "repair design"
 repair_design -slew_margin 5 -cap_margin 5
+# With eco_keep_connections set, setup is repaired only by sizes and
+# threshold voltages, which keep every net's pins. A pin that the repair
+# connects anew on an extracted net (pin swap, buffer, clone) keeps the
+# net's old SPEF network, which has no node at that pin, so the timer reads
+# that connection with no wire: on run 47's routed top, a pin swap by hand
+# moved a read path from -6.6 to +48.3 ps, and its route gave -2.2 ps. The
+# same round with moves that keep every connection (side run 51) read
+# -1.4 ps and routed to +1.1 ps, where with all moves (run 48) it read
+# +9.1 ps and routed to -2.1 ps.
+set setup_moves {}
+if {[info exists eco_keep_connections] && $eco_keep_connections} {
+  set setup_moves {-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
+  log_step "setup repair by sizes and threshold voltages only"
+}
 log_step "repair timing"
-repair_timing -setup -setup_margin 8 -max_utilization 90 -repair_tns 100
+repair_timing -setup -setup_margin 8 -max_utilization 90 -repair_tns 100 {*}$setup_moves
 # Hold buffers go only where setup keeps eco_hold_setup_margin (ps) of slack
 # on the estimate, so that the route of the changes cannot take a
 # setup-critical path below zero
 set hold_setup_margin [expr {[info exists eco_hold_setup_margin] ? $eco_hold_setup_margin : 0}]
 repair_timing -hold -hold_margin 8 -setup_margin $hold_setup_margin -max_utilization 90 -max_buffer_percent 40
 set final_margin [expr {[info exists eco_final_setup_margin] ? $eco_final_setup_margin : 0}]
-repair_timing -setup -setup_margin $final_margin -max_utilization 90
+repair_timing -setup -setup_margin $final_margin -max_utilization 90 {*}$setup_moves
 mend_hold 3
 cap_slvt_share $slvt_share
 

@@ -93,6 +93,15 @@ set grt_hold_repair 0
 # sign-off.
 set eco_hold_setup_margin 20
 
+# From the second ECO round on, repair setup only by sizes and threshold
+# voltages, which keep every net's pins and so read on the extracted
+# wiring as routed. In run 49 the second round's repair with every move read
+# +8.1 ps and routed to -16.5 ps; side run 51, the same round on run 47's
+# result with connection-keeping moves, read -1.4 ps and routed to +1.1 ps.
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) >= 2} {
+  set eco_keep_connections 1
+}
+
 # Route the cells beside the ECO's changes again, so that no pin of theirs
 # is left without an access point
 set eco_neighbour_reach 1.0
