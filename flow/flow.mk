@@ -7,9 +7,14 @@ LIBRARY_DIR := $(BUILD_ROOT)/asap7
 CLOCK_PERIOD_PS := 941
 
 # Runs repeat exactly only at a fixed thread count. Run at most two levels
-# side by side (make -j2). Detailed routing takes 8 threads, the other stages 4.
+# side by side (make -j2). Detailed routing takes 8 threads (the top 12), the
+# other stages 4.
 OPENROAD_THREADS := 4
 ROUTE_THREADS := 8
+# The top runs alone, after its partitions: its detailed routes (the route
+# and each ECO round, about three hours at 8 threads in run 49) take 12.
+ROUTE_THREADS_whitney_rbr := 12
+route_threads = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -100,11 +105,17 @@ $(BUILD_ROOT)/%/minimal.sdc:
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
-# A second ECO round, for a level with ECO_ROUNDS_LEVEL = 2: the first
-# round's routed result is extracted again in a folder of its own beside the
-# level's (so that the level's setup still finds the partitions one folder
-# up), repaired on that extraction, routed, and copied back.
-ECO_ROUNDS_whitney_rbr := 2
+# Further ECO rounds, for a level with ECO_ROUNDS_LEVEL = 2 or 3: each round
+# extracts the previous round's routed result again in a folder of its own
+# beside the level's (so that the level's setup still finds the partitions
+# one folder up), repairs it on that extraction, routes it and copies it
+# back. From the second round on, the top repairs setup only by sizes and
+# threshold voltages (flow/whitney_rbr/setup.tcl).
+#
+# Run 49's second round (every move) read +8.1 ps and routed to -16.5 ps;
+# side run 51's connection-keeping round read -1.4 ps and routed to +1.1 ps
+# with no margin left, so the top takes a third round of the same kind.
+ECO_ROUNDS_whitney_rbr := 3
 
 # The port's first round left scan_out[1] at -1.7 ps at sign-off (run 46).
 # A second round resized 19 cells, 16 of them to a faster threshold voltage,
@@ -112,14 +123,15 @@ ECO_ROUNDS_whitney_rbr := 2
 # (side run 50).
 ECO_ROUNDS_rbr_port := 2
 
-define eco_round_two
-rm -rf $(BUILD_ROOT)/$(1)_eco2 && mkdir -p $(BUILD_ROOT)/$(1)_eco2
-	cp $(BUILD_ROOT)/$(1)/5_3_eco.odb $(BUILD_ROOT)/$(1)_eco2/5_route.odb
-	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1)_eco2 \
-	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)_eco2/extract.log flow/extract.tcl
-	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1)_eco2 SDC_FILE=$(call sdc_file,$(1)) ECO_ROUND=2 \
-	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)_eco2/eco.log flow/eco.tcl
-	cp $(BUILD_ROOT)/$(1)_eco2/5_3_eco.odb $(BUILD_ROOT)/$(1)/5_3_eco.odb
+# eco_round LEVEL,ROUND
+define eco_round
+rm -rf $(BUILD_ROOT)/$(1)_eco$(2) && mkdir -p $(BUILD_ROOT)/$(1)_eco$(2)
+	cp $(BUILD_ROOT)/$(1)/5_3_eco.odb $(BUILD_ROOT)/$(1)_eco$(2)/5_route.odb
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1)_eco$(2) \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)_eco$(2)/extract.log flow/extract.tcl
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1)_eco$(2) SDC_FILE=$(call sdc_file,$(1)) ECO_ROUND=$(2) ROUTE_THREADS=$(call route_threads,$(1)) \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)_eco$(2)/eco.log flow/eco.tcl
+	cp $(BUILD_ROOT)/$(1)_eco$(2)/5_3_eco.odb $(BUILD_ROOT)/$(1)/5_3_eco.odb
 endef
 
 # Stages of one level
@@ -180,24 +192,25 @@ $(BUILD_ROOT)/$(1)/5_1_global_route.odb: $(BUILD_ROOT)/$(1)/grt.sum
 
 $(BUILD_ROOT)/$(1)/route.sum: FORCE $(BUILD_ROOT)/$(1)/5_1_global_route.odb $(call sdc_file,$(1)) \
   $(wildcard flow/lib/*.tcl) flow/route.tcl flow/reroute.tcl flow/fill.tcl flow/$(1)/setup.tcl
-	$$(call update_checksum,$(ROUTE_THREADS))
+	$$(call update_checksum,$(call route_threads,$(1)))
 
 $(BUILD_ROOT)/$(1)/5_route.odb: $(BUILD_ROOT)/$(1)/route.sum
 	@echo "Routing $(1)"
-	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) ROUTE_THREADS=$(call route_threads,$(1)) \
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/route.log flow/route.tcl
 
 $(BUILD_ROOT)/$(1)/eco.sum: FORCE $(BUILD_ROOT)/$(1)/5_route.odb $(call sdc_file,$(1)) \
   $(wildcard flow/lib/*.tcl) flow/extract.tcl flow/eco.tcl flow/fill.tcl flow/$(1)/setup.tcl
-	$$(call update_checksum,$(ROUTE_THREADS)$(if $(ECO_ROUNDS_$(1)), rounds $(ECO_ROUNDS_$(1))))
+	$$(call update_checksum,$(call route_threads,$(1))$(if $(ECO_ROUNDS_$(1)), rounds $(ECO_ROUNDS_$(1))))
 
 $(BUILD_ROOT)/$(1)/5_3_eco.odb: $(BUILD_ROOT)/$(1)/eco.sum
 	@echo "Repairing timing on the routed $(1)"
 	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) \
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/extract.log flow/extract.tcl
-	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
+	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$(call sdc_file,$(1)) ROUTE_THREADS=$(call route_threads,$(1)) \
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/eco.log flow/eco.tcl
-	$(if $(filter 2,$(ECO_ROUNDS_$(1))),$(call eco_round_two,$(1)))
+	$(if $(filter 2 3,$(ECO_ROUNDS_$(1))),$(call eco_round,$(1),2))
+	$(if $(filter 3,$(ECO_ROUNDS_$(1))),$(call eco_round,$(1),3))
 
 $(BUILD_ROOT)/$(1)/finish.sum: FORCE $(BUILD_ROOT)/$(1)/5_3_eco.odb $(call sdc_file,$(1)) \
   $(wildcard flow/lib/*.tcl) flow/finish.tcl flow/$(1)/setup.tcl

@@ -552,12 +552,12 @@ proc reread_constraints {} {
 proc eco_touch_up {args} {
   if {[info procs ::mend_hold] eq "" || [info exists ::eco_touch_up_done]} return
   set ::eco_touch_up_done 1
-  # In the second ECO round only the slew mend follows the repair. On run
+  # From the second ECO round on, only the slew mend follows the repair. On run
   # 47's routed result, the touch-up's repair_design stopped with RSZ-0074
   # (no tree from the global routes for a net of an earlier repair); with
   # the mend alone, the round (run 48) routed to -2.1 ps from -7.8 ps and
   # left no pin over the slew limit.
-  if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2} {
+  if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) >= 2} {
     mend_long_wire_slew
     return
   }
