@@ -545,6 +545,87 @@ proc reread_constraints {} {
   log_step "constraints read again on the global routes"
 }
 
+# Bring the port registers' leaves back within port_register_tolerance of
+# the registers' mean on the extracted wiring of each ECO round, by taking
+# out or adding delay buffers right ahead of the leaf. The global-route step
+# balances these leaves on its own estimate, and the routed wiring moved
+# them again: in run 49 por_retimed_n's leaf, fed across the north port into
+# the channel between the port rows, was clocked 52.5 ps after the mean at
+# sign-off (at most 47.05 ps). The edits stay beside the leaf, inside the
+# ECO's incremental route, which routes the nets that they change.
+proc eco_port_leaves {args} {
+  global port_register_tolerance
+  if {[info procs ::mend_hold] eq "" || [info exists ::eco_port_leaves_done]} return
+  set ::eco_port_leaves_done 1
+  set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_registers [port_register_names]
+  lassign [port_leaf_arrivals $port_registers] mean leaves
+  set edits 0
+  dict for {leaf arrival} $leaves {
+    set offset [expr {$arrival - $mean}]
+    set before $offset
+    set buffer [$block findInst $leaf]
+    set taken 0
+    set added 0
+    if {$offset > $port_register_tolerance} {
+      # Take delay buffers out while the leaf stays above -tolerance
+      while {$offset > $port_register_tolerance} {
+        set driver [tree_net_driver [[$buffer findITerm A] getNet]]
+        if {$driver eq "" || ![string match clkbuf_port_delay_* [$driver getName]]} break
+        set delay [expr {[slow_clock_arrival [$driver getName]/Y] - [slow_clock_arrival [$driver getName]/A]}]
+        if {$offset - $delay < -$port_register_tolerance} break
+        # The resizer's own commands keep its parasitics consistent for the
+        # repair that follows; odb edits here stop it with EST-0104
+        set name [$driver getName]
+        remove_buffers [get_cells $name]
+        if {[$block findInst $name] ne "NULL"} {
+          error "$name: the resizer did not take the delay buffer out"
+        }
+        set offset [expr {$offset - $delay}]
+        incr taken
+      }
+    } elseif {$offset < -$port_register_tolerance} {
+      # Add delay buffers beside the leaf, each counted at 12 ps at SS (one
+      # added on the global routes of side run 52 moved its leaf by 10.4
+      # ps), up to four; the next round's extraction measures them
+      set count [expr {min(4, int(ceil((-$port_register_tolerance / 2 - $offset) / 12e-12)))}]
+      for {set added 0} {$added < $count} {incr added} {
+        lassign [$buffer getLocation] x y
+        # insert_buffer appends a number to the names that it is given
+        set inserted [insert_buffer -buffer_cell $::partition_clock_buffer -load_pins [get_pins $leaf/A] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clkbuf_port_delay_${leaf}_eco${round}_$added -net_name clknet_port_delay_${leaf}_eco${round}_$added]
+        if {$inserted eq "" || [$block findInst [get_full_name $inserted]] eq "NULL"} {
+          error "$leaf: the resizer did not add a delay buffer"
+        }
+      }
+      set offset [expr {$offset + $count * 12e-12}]
+    }
+    if {$taken == 0 && $added == 0} {
+      if {abs($offset) > $port_register_tolerance} {
+        log_step [format "%s: port registers %+.1f ps from the mean on the extracted wiring, no delay buffer that can be taken out" \
+          $leaf [expr {$offset * 1e12}]]
+      }
+      continue
+    }
+    incr edits
+    log_step [format "%s: port registers %+.1f ps from the mean on the extracted wiring, %d delay buffers taken out, %d added, %+.1f ps expected" \
+      $leaf [expr {$before * 1e12}] $taken $added [expr {$offset * 1e12}]]
+  }
+  if {$edits > 0} {
+    # The ECO legalizes the added buffers with its own cells. Count the port
+    # budgets from the register nearest the new mean.
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    log_step "constraints read again after the port leaves' edits"
+  } else {
+    log_step [format "port registers on %d leaves: none more than %.0f ps from the mean %.1f ps on the extracted wiring" \
+      [dict size $leaves] [expr {$port_register_tolerance * 1e12}] [expr {$mean * 1e12}]]
+  }
+}
+
 # Repair slew and setup once more after the ECO's hold buffers. In run 42
 # the hold buffers left 21 pins over the slew limit at SS (hold8190/A at
 # 0.489 ns), and sign-off read the address-phase read paths 8 ps slower
@@ -716,4 +797,5 @@ proc mend_long_wire_slew {{dry_run 0}} {
 if {[llength [info commands repair_design]] > 0 && [llength [info commands cap_slvt_share]] > 0} {
   trace add execution repair_timing enter grt_port_leaves
   trace add execution cap_slvt_share enter eco_touch_up
+  trace add execution repair_design enter eco_port_leaves
 }
