@@ -173,6 +173,41 @@ proc check_flat_annotation {macros} {
   return $result
 }
 
+# Count the top's port budgets from the mean clock arrival of the top's own
+# registers, as the top's sign-off does, where the partitions are macros
+# whose registers it does not see. Flat, at_mean_arrival would take the mean
+# of every register of the three levels and the SRAMs' clock pins, and move
+# every top input and output budget by the difference. In the flat run of
+# run 49, hold from ahb_hwdata and the straps into top registers read -12.0
+# ps, where the top's sign-off passed the same paths at +7.9 ps or better.
+# The SDC sources the sign-off command's sdc.tcl, which defines the measure
+# afresh, so the measure is wrapped each time that file has been sourced.
+proc top_registers_only {command code result operation} {
+  if {$code != 0 || [file tail [lindex $command end]] ne "sdc.tcl"} return
+  if {[info commands ::clock_arrival::latencies_of_all] ne ""} {
+    rename ::clock_arrival::latencies_of_all ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_of_all
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set kept [dict create]
+    set dropped 0
+    dict for {clock pins} [latencies_of_all $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        if {[string first / $name] > 0 && [lindex [split $name /] 0] in $::flat_reference_partitions} {
+          incr dropped
+          continue
+        }
+        dict set kept $clock $pin $corners
+      }
+    }
+    if {$dropped == 0} {
+      error "the measure of the top's registers found no partition register to leave out"
+    }
+    return $kept
+  }
+}
+
 # Apply the mode's constraints and return the clock
 # Mark the tree as built before the SDC, so that at_mean_arrival propagates
 # the clock and counts the port budgets from the registers' mean arrival.
@@ -186,8 +221,21 @@ proc apply_flat_constraints {clocks partitions require_roots} {
   log_step "reading [file tail $::env(FLAT_SDC)]"
   if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
+    set ::flat_reference_partitions $partitions
+    trace add execution source leave top_registers_only
   }
   read_sdc $::env(FLAT_SDC)
+  if {$clocks eq "propagated"} {
+    trace remove execution source leave top_registers_only
+    if {[info commands ::clock_arrival::latencies_of_all] eq ""} {
+      error "[file tail $::env(FLAT_SDC)] did not source the sign-off command's sdc.tcl"
+    }
+    rename ::clock_arrival::latencies ""
+    rename ::clock_arrival::latencies_of_all ::clock_arrival::latencies
+    foreach {name pin} [array get ::clock_arrival::chosen] {
+      log_step "port budgets count from [lindex [split $name ,] 1]"
+    }
+  }
   if {[llength [all_clocks]] != 1} {
     error "expected one clock, found [llength [all_clocks]]"
   }

@@ -563,6 +563,7 @@ proc eco_port_leaves {args} {
   set port_registers [port_register_names]
   lassign [port_leaf_arrivals $port_registers] mean leaves
   set edits 0
+  set outside 0
   dict for {leaf arrival} $leaves {
     set offset [expr {$arrival - $mean}]
     set before $offset
@@ -605,6 +606,7 @@ proc eco_port_leaves {args} {
     }
     if {$taken == 0 && $added == 0} {
       if {abs($offset) > $port_register_tolerance} {
+        incr outside
         log_step [format "%s: port registers %+.1f ps from the mean on the extracted wiring, no delay buffer that can be taken out" \
           $leaf [expr {$offset * 1e12}]]
       }
@@ -621,8 +623,8 @@ proc eco_port_leaves {args} {
     set_propagated_clock [all_clocks]
     log_step "constraints read again after the port leaves' edits"
   } else {
-    log_step [format "port registers on %d leaves: none more than %.0f ps from the mean %.1f ps on the extracted wiring" \
-      [dict size $leaves] [expr {$port_register_tolerance * 1e12}] [expr {$mean * 1e12}]]
+    log_step [format "port registers on %d leaves: %d more than %.0f ps from the mean %.1f ps on the extracted wiring, no edit" \
+      [dict size $leaves] $outside [expr {$port_register_tolerance * 1e12}] [expr {$mean * 1e12}]]
   }
 }
 
