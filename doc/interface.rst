@@ -471,7 +471,8 @@ output is empty.
 Register interface
 ------------------
 
-The AHB-Lite subordinate has zero wait states for OKAY responses.
+The AHB-Lite subordinate answers a write with zero wait states and a read
+with exactly one wait state, both with the OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -513,11 +514,46 @@ The AHB-Lite subordinate has zero wait states for OKAY responses.
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high at a clock edge (NONSEQ or SEQ). Every access is a full 32-bit word,
 and ``ahb_hsize``, ``ahb_htrans[0]`` and address bits 1:0 are ignored. The
-registers decode address bits 11:2 in full. ``ahb_hrdata`` is defined only in
-the data phase of a read. In the first cycle of an ERROR response to a counter
-read, it shows the counter, so a counter read during reset shows 0. A read of
-an address that holds no register returns 0, and a write to it or to a
-read-only register is ignored, both with OKAY.
+registers decode address bits 11:2 in full. A read of an address that holds
+no register returns 0, and a write to it or to a read-only register is
+ignored, both with OKAY.
+
+Read timing
+~~~~~~~~~~~
+
+Let edge *A* be the edge that ends the address phase of a read. The data phase
+of every read takes two cycles, whether the response is OKAY or ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``ahb_hreadyout``
+     - ``ahb_hresp``
+     - ``ahb_hrdata``
+   * - *A* to *A* + 1
+     - low
+     - low for OKAY, high for ERROR
+     - 0
+   * - *A* + 1 to *A* + 2
+     - high
+     - low for OKAY, high for ERROR
+     - the read value
+
+The next transfer is sampled at edge *A* + 2 at the earliest. The master
+holds its address phase while ``ahb_hready`` is low, and the subordinate takes
+a transfer only at an edge at which ``ahb_hready`` is high. ``ahb_hrdata`` is
+undefined outside the data phase of a read.
+
+A read returns the value that the register or counter holds after edge *A*,
+with any write that has landed by that edge. A write whose data phase ends at
+edge *A* is included too (see `Write timing`_). A counter read therefore
+includes every event counted at edge *A* or earlier, and none counted in its
+wait state.
+
+A read that gets the ERROR response during reset returns its value in the same
+way, so a counter read whose address phase ends at edge 2 or later of the
+reset returns 0 (see `Reset`_).
 
 Write timing
 ~~~~~~~~~~~~
@@ -528,12 +564,10 @@ the pins, and the write lands in its register or counter at edge *D* + 1.
 Writes land in the order of their transfers, at most one at each edge, so a
 counter write and a counter clear never land together.
 
-A read returns the value that the register holds after the edge that ends its
-address phase, with any write that has landed by that edge. A write whose data
-phase ends at that edge is included too. A read that follows a write to the
-same register or counter therefore returns the written value, although the
-write lands one edge later, and a counter read that follows a write of 1 to
-bit 1 of ``CTRL`` returns 0.
+A read whose address phase ends at edge *D* includes the write, although the
+write lands one edge later. A read that follows a write to the same register
+or counter therefore returns the written value, and a counter read that
+follows a write of 1 to bit 1 of ``CTRL`` returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -544,22 +578,24 @@ bit 1 of ``CTRL`` returns 0.
      - In the register at edge *D* + 1, and at the ports at edge *D* + 2,
        through one more register for each column of ports.
    * - ``CTRL`` bit 0, counter enable
-     - In the register at edge *D* + 1. Events counted at edge *D* + 3 or
+     - In the register at edge *D* + 1. Events counted at edge *D* + 2 or
        later are counted as the new value says.
    * - ``CTRL`` bit 1, counter clear
-     - Every counter is 0 at edge *D* + 1.
+     - Every counter is 0 at edge *D*.
    * - ``CTRL`` bit 2, interrupt enable
      - In the register at edge *D* + 1, and ``irq`` follows it from edge
        *D* + 2.
    * - ``ERR_STATUS``
      - The bits written with 1 are cleared at edge *D* + 1.
    * - ``COUNT_p_e``
-     - The counter holds the written value at edge *D* + 1.
+     - The counter holds the written value at edge *D*.
 
-A counter write or a clear replaces the counter value at edge *D* + 1. A read
-of the counter whose address phase is sampled at edge *D* or *D* + 1 returns
-the written value, or 0 after a clear. The events counted at edges *D* and
-*D* + 1 are lost, and the counter counts on from edge *D* + 2.
+A counter write or a clear replaces the counter value at edge *D* as reads see
+it, and the counter register takes the new value at edge *D* + 1. A read of
+the counter whose address phase ends at edge *D* returns the written value, or
+0 after a clear. The events counted at edge *D* are lost, and the counter
+counts on from edge *D* + 1, so a read whose address phase ends at edge
+*D* + 1 includes an event counted at that edge.
 
 Registers
 ---------

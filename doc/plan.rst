@@ -392,10 +392,13 @@ counters of the east ports (gccw and lccw), their pre-selected read words and
 the logic that feeds only them sit over the east port, next to the ports
 whose event pulses they count, and the rest of the block, with the write
 stage, over the west port. The AHB-Lite pins stand around ``clk`` at the
-middle of the north edge, over the switch, so that the zero-wait-state read
-path from ``ahb_haddr`` into the read words reaches either band's counters
-over some 125 um at most; above the west port it reached some 200 um to the
-east band's far counters, and it was the top's worst setup path in run 36. The switch spans the middle
+middle of the north edge, over the switch, so that the paths from
+``ahb_haddr`` reach either band's counters over some 125 um at most; above
+the west port the zero-wait-state read path of the time reached some 200 um
+to the east band's far counters, and it was the top's worst setup path in run
+36. Reads now take one wait state, so the counters' read selects are
+registered in the address phase and loaded into the read words in the wait
+state. The switch spans the middle
 channel, so no wire runs along the channel from one port column to the other.
 The east configuration copy is fed through buffers fixed at the head of the
 east station channel, and each tied partition pin has a tie cell of its own.

@@ -22,12 +22,14 @@ SEQUENCE_END = 0x00
 FILE_END = 0xFF
 
 # A register sequence line holds a flag digit, 3 address digits, 8 digits of
-# write data and 8 of the expected read.
+# write data and 8 of the expected read. The wait state of a read has a line
+# of its own, so that every edge has one.
 TRANSFER_IDLE = 0
 TRANSFER_READ = 1
 TRANSFER_WRITE = 2
 TRANSFER_END = 3
 TRANSFER_EVENT = 0x4
+TRANSFER_WAIT = 0x8
 
 
 def hex_digits(bits):
@@ -161,6 +163,15 @@ def sequence_cases():
         [ahb_write(GCW_PASSED, 0x7000), ahb_write(model.REG_CTRL, 0x3), ahb_read(GCW_PASSED), ahb_read(GCW_PASSED)],
         [ahb_write(model.REG_CTRL, 0x3), ahb_write(GCW_PASSED, 0x8000), ahb_read(GCW_PASSED), ahb_read(GCW_PASSED)],
         [ahb_write(GCW_PASSED, 0x9000), idle, ahb_write(model.REG_CTRL, 0x3), ahb_read(GCW_PASSED)],
+        [ahb_write(model.REG_CTRL, 0x3), idle, ahb_read(GCW_PASSED), ahb_read(GCW_PASSED)],
+        [ahb_read(GCW_PASSED), ahb_write(model.REG_CTRL, 0x3), ahb_read(GCW_PASSED), ahb_read(GCCW_PASSED)],
+        # write after read, and reads back to back to one and to other counters
+        [ahb_read(GCW_PASSED), ahb_write(GCW_PASSED, 0xB000), ahb_read(GCW_PASSED)],
+        [ahb_write(GCW_PASSED, 0xC000), idle, ahb_read(GCW_PASSED), ahb_read(GCW_PASSED)],
+        [ahb_read(GCW_PASSED), ahb_read(GCW_PASSED), ahb_read(GCW_EJECTED), ahb_read(LCCW_INHIBITED),
+         ahb_read(GCCW_PASSED), ahb_read(GCW_PASSED)],
+        [ahb_read(model.REG_CTRL), ahb_write(model.REG_CTRL, 0x4), ahb_read(model.REG_CTRL), ahb_read(GCW_PASSED),
+         ahb_write(model.REG_CTRL, 0x1), ahb_read(GCW_PASSED), ahb_read(model.REG_CTRL)],
         # count around the enable
         [ahb_write(model.REG_CTRL, 0x0), idle, idle, idle, ahb_read(GCW_PASSED), ahb_read(GCW_PASSED), ahb_write(model.REG_CTRL, 0x1),
          ahb_read(GCW_PASSED), ahb_read(GCW_PASSED), ahb_read(GCW_PASSED), ahb_read(GCW_PASSED)],
@@ -207,13 +218,13 @@ def register_sequence():
     events = set()
     for case in sequence_cases():
         start = len(transfers)
-        transfers += case + [model.IDLE] * 2
+        transfers += model.with_waits(case) + [model.IDLE] * 2
         if start > 0:
             events |= {edge for edge in range(start - 2, len(transfers)) if rng.randrange(4) != 0}
     start = len(transfers)
-    transfers += random_transfers(rng, 200)
+    transfers += model.with_waits(random_transfers(rng, 200))
     events |= {edge for edge in range(start, len(transfers)) if rng.randrange(2)}
-    transfers += restore_transfers()
+    transfers += model.with_waits(restore_transfers())
     return transfers, events
 
 
@@ -227,6 +238,8 @@ def sequence_entries(n_classes):
         address = data = 0
         if transfer is None:
             flags |= TRANSFER_IDLE
+        elif transfer[0] == model.WAIT:
+            flags |= TRANSFER_WAIT | TRANSFER_IDLE
         elif transfer[0] == model.READ:
             flags |= TRANSFER_READ
             address = transfer[1]
@@ -245,8 +258,11 @@ def sequence_mismatches(entries, n_classes):
     for edge, entry in enumerate(entries[:-1]):
         flags, address, data, value = int(entry[0], 16), int(entry[1:4], 16), int(entry[4:12], 16), int(entry[12:], 16)
         kind = flags & 0x3
-        transfers.append(model.IDLE if kind == TRANSFER_IDLE else
-                         ahb_read(address) if kind == TRANSFER_READ else ahb_write(address, data))
+        if flags & TRANSFER_WAIT:
+            transfers.append((model.WAIT,))
+        else:
+            transfers.append(model.IDLE if kind == TRANSFER_IDLE else
+                             ahb_read(address) if kind == TRANSFER_READ else ahb_write(address, data))
         expected.append(value if kind == TRANSFER_READ else None)
         if flags & TRANSFER_EVENT:
             events.add(edge)
@@ -371,18 +387,29 @@ def selftest():
 
     # writes land at the second edge after the address phase, and a read takes in the write before it
     idle = model.IDLE
+    wait = (model.WAIT,)
     block = model.RegisterBlock(4, {model.REG_CTRL: 0x1}, 0x11)
-    reads = block.replay([ahb_write(model.REG_IG_THRESHOLD, 0x12345), ahb_read(model.REG_IG_THRESHOLD), idle,
-                          ahb_write(model.REG_ERR_STATUS, 0x01), ahb_read(model.REG_ERR_STATUS)], {})
-    report("read after a write returns the written value", reads[1] == 0x2345 and reads[4] == 0x10)
+    reads = block.replay([ahb_write(model.REG_IG_THRESHOLD, 0x12345), ahb_read(model.REG_IG_THRESHOLD), wait, idle,
+                          ahb_write(model.REG_ERR_STATUS, 0x01), ahb_read(model.REG_ERR_STATUS), wait], {})
+    report("read after a write returns the written value", reads[1] == 0x2345 and reads[5] == 0x10)
     block = model.RegisterBlock(4, {model.REG_CTRL: 0x1}, 0)
-    transfers = [ahb_write(GCW_PASSED, 10)] + [idle] * 5 + [ahb_read(GCW_PASSED)]
-    reads = block.replay(transfers, {COUNTED: set(range(7))})
-    report("events at edges 1 and 2 of a counter write at edge 0 are lost", reads[6] == 10 + 4)
-    block = model.RegisterBlock(4, {model.REG_CTRL: 0x1}, 0)
-    transfers = [ahb_write(GCW_PASSED, 10), ahb_write(model.REG_CTRL, 0x0)] + [idle] * 5 + [ahb_read(GCW_PASSED)]
+    transfers = [ahb_write(GCW_PASSED, 10)] + [idle] * 5 + [ahb_read(GCW_PASSED), wait]
     reads = block.replay(transfers, {COUNTED: set(range(8))})
-    report("events from edge 5 follow a counter enable written at edge 1", reads[7] == 10 + 2)
+    report("only the event at edge 1 of a counter write at edge 0 is lost", reads[6] == 10 + 5)
+    block = model.RegisterBlock(4, {model.REG_CTRL: 0x1}, 0)
+    transfers = [ahb_write(GCW_PASSED, 10), ahb_write(model.REG_CTRL, 0x0)] + [idle] * 5 + [ahb_read(GCW_PASSED), wait]
+    reads = block.replay(transfers, {COUNTED: set(range(9))})
+    report("events from edge 4 follow a counter enable written at edge 1", reads[7] == 10 + 2)
+    block = model.RegisterBlock(4, {model.REG_CTRL: 0x1}, 0)
+    transfers = [ahb_write(GCW_PASSED, 10), ahb_read(GCW_PASSED), wait, ahb_read(GCW_PASSED), wait]
+    reads = block.replay(transfers, {COUNTED: {2, 3, 4}})
+    report("a read includes the event of its address edge and not of its wait state", reads[3] == 10 + 2)
+    try:
+        model.RegisterBlock(4, {model.REG_CTRL: 0x1}, 0).replay([ahb_read(model.REG_ID), ahb_read(model.REG_ID), wait], {})
+        refused = False
+    except ValueError:
+        refused = True
+    report("a read in the wait state of another is refused", refused)
     entries = sequence_entries(4)
     report("register sequence agrees with the model", sequence_mismatches(entries, 4) == [])
 
@@ -391,7 +418,8 @@ def selftest():
     corrupted = list(table)
     corrupted[4] ^= 1
     report("corrupted direction table rejected", not check_directions(corrupted, expected))
-    forward = next(index for index, entry in enumerate(entries) if entry.startswith("5100") and entry.endswith("1000"))
+    forward = next(index for index, entry in enumerate(entries)
+                   if int(entry[0], 16) & 0xB == TRANSFER_READ and entry[1:4] == "100" and entry.endswith("00001000"))
     corrupted = list(entries)
     corrupted[forward] = corrupted[forward][:12] + "00000100"
     report("corrupted forwarded read rejected", sequence_mismatches(corrupted, 4) == [forward])

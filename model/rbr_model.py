@@ -255,6 +255,7 @@ REGISTER_RESET = {REG_CTRL: 0x1, REG_IG_THRESHOLD: 100, REG_OBS_THRESHOLD: 3,
 IDLE = None
 READ = "read"
 WRITE = "write"
+WAIT = "wait"
 
 
 def counter_address(port, event):
@@ -268,14 +269,28 @@ def counter_of(address):
     return ((address >> 6) & 0x3, (address >> 2) & 0xF)
 
 
+def with_waits(transfers):
+    """The transfers with the wait state of each read, one entry per edge."""
+    edges = []
+    for transfer in transfers:
+        edges.append(transfer)
+        if transfer is not None and transfer[0] == READ:
+            edges.append((WAIT,))
+    return edges
+
+
 class RegisterBlock:
     """Registers and counters as a read sees them, edge by edge.
 
-    A transfer whose address phase is sampled at edge A ends its data phase at
-    edge A + 1, and a write lands at edge A + 2. Counters count in the frame of
-    the reads: an event counted at edge n shows in a read sampled at edge n or
-    later. Values that the sequence has not set are unknown, and reading one
-    is an error.
+    A write whose address phase is sampled at edge A ends its data phase at
+    edge A + 1 and lands at edge A + 2. A read sampled at edge A has one wait
+    state, so no transfer is sampled at edge A + 1, and it returns the values
+    after edge A, with the write whose data phase ends at edge A taken in.
+    Counters count in the frame of the reads: an event counted at edge n shows
+    in a read sampled at edge n or later. A counter write or a clear takes the
+    place of the events counted at the edge that ends its data phase, and the
+    counter counts on from the next edge. Values that the sequence has not set
+    are unknown, and reading one is an error.
     """
 
     def __init__(self, n_classes, registers, err_status):
@@ -285,21 +300,19 @@ class RegisterBlock:
         self.counters = {}
         self.enable_after = {}
 
-    # one write at its landing edge, returning the counters that it sets
+    # one write at its landing edge
     def land(self, address, data):
         address &= 0xFFC
         counter = counter_of(address)
         if counter is not None:
             self.counters[counter] = data & 0xFFFF_FFFF
-            return {counter}
+            return
         if address in REGISTER_WIDTH:
             self.registers[address] = data & REGISTER_WIDTH[address]
         if address == REG_CTRL and data & 0x2:
             self.counters = {(port, event): 0 for port in range(4) for event in range(N_EVENTS)}
-            return set(self.counters)
         if address == REG_ERR_STATUS:
             self.err_status &= ~data & 0xFF
-        return set()
 
     # the value of a register or counter, with a pending write taken in
     def value(self, address, pending):
@@ -333,32 +346,44 @@ class RegisterBlock:
             raise ValueError(f"0x{address:03x} is read before the sequence sets it")
         return value
 
-    # count the events of one edge
-    def count(self, edge, events, written):
+    # Count the events of one edge after its landing write, which has replaced
+    # the count of the edge before.
+    def count(self, edge, events):
         for counter, edges in events.items():
-            if edge not in edges or counter in written:
+            if edge not in edges:
                 continue
-            enable = self.enable_after.get(edge - 2, self.registers.get(REG_CTRL))
+            enable = self.enable_after.get(edge - 1, self.registers.get(REG_CTRL))
             if enable is None:
                 raise ValueError(f"an event at edge {edge} meets an unknown counter enable")
             if enable & 0x1 and counter in self.counters:
                 self.counters[counter] = (self.counters[counter] + 1) & 0xFFFF_FFFF
 
+    @staticmethod
+    def check_waits(transfers):
+        for edge, transfer in enumerate(transfers):
+            after_read = edge > 0 and transfers[edge - 1] is not None and transfers[edge - 1][0] == READ
+            waits = transfer is not None and transfer[0] == WAIT
+            if after_read != waits:
+                raise ValueError(f"edge {edge} must {'' if after_read else 'not '}be the wait state of a read")
+        if transfers and transfers[-1] is not None and transfers[-1][0] == READ:
+            raise ValueError("the last read has no wait state")
+
     def replay(self, transfers, events):
         """Read values of a sequence of transfers, one address phase per edge.
 
-        transfers[n] is IDLE, (READ, address) or (WRITE, address, data) for the
-        address phase sampled at edge n. events maps a counter (port, event) to
-        the edges at which it counts. Returns the read value of each transfer,
-        or None for other transfers.
+        transfers[n] is IDLE, (READ, address), (WRITE, address, data) or (WAIT,)
+        for the address phase sampled at edge n, and every read is followed by
+        its wait state (with_waits). events maps a counter (port, event) to the
+        edges at which it counts. Returns the read value of each transfer, or
+        None for other transfers.
         """
+        self.check_waits(transfers)
         results = []
         for edge in range(len(transfers) + 2):
             landing = transfers[edge - 2] if edge >= 2 else IDLE
-            written = set()
             if landing is not None and landing[0] == WRITE:
-                written = self.land(landing[1], landing[2])
-            self.count(edge, events, written)
+                self.land(landing[1], landing[2])
+            self.count(edge, events)
             self.enable_after[edge] = self.registers.get(REG_CTRL)
             if edge >= len(transfers):
                 continue

@@ -11,7 +11,7 @@ module rbr_event_counters
   input  logic [5:0]            write_address,
   input  logic [31:0]           write_data,
   input  logic [N_EVENTS-1:0]   read_event,
-  input  logic [1:0]            read_port,
+  input  logic [3:0]            read_port,
   input  logic                  read_enable,
   output logic [31:0]           read_data
 );
@@ -28,15 +28,16 @@ module rbr_event_counters
     end
   end
 
-  // Reads take the counters as they are in the address phase, so a read
-  // shows an event one cycle after its counter counts it. Let a write or a
-  // clear keep the event counted at its own edge, so that this delay is the
-  // same for every event. At most one counter is written at a time, so the
-  // written value's carry-in comes from the increments of the written port's
-  // counters alone. Each port has its own adder beside its counters: one
-  // adder with a carry-in from all 40 increments made one path from the
-  // enable through every port's events to every counter, across both halves
-  // of the register block (run 33, -125 ps at global route).
+  // Reads take the counters as they are in the wait state, after the edge
+  // that ends the address phase, so a read shows every event counted up to
+  // that edge. Let a write or a clear keep the event counted at its landing
+  // edge, so that only the events of the edge before it are lost. At most
+  // one counter is written at a time, so the written value's carry-in comes
+  // from the increments of the written port's counters alone. Each port has
+  // its own adder beside its counters: one adder with a carry-in from all 40
+  // increments made one path from the enable through every port's events to
+  // every counter, across both halves of the register block (run 33, -125 ps
+  // at global route).
   logic [31:0] count [COUNTERS];
   logic [COUNTERS-1:0] increment;
   logic [31:0] written_next [PORTS];
@@ -62,23 +63,22 @@ module rbr_event_counters
     end
   end
 
-  // Select the addressed event of the addressed port and zero the other
-  // ports' read words, so that the data phase merges the four words under
+  // Select the addressed event of the addressed port in the wait state, from
+  // the selects that the address phase registers, and zero the other ports'
+  // read words, so that the last data-phase cycle merges the four words under
   // one registered enable. The data-phase merge behind four registered port
   // selects was the top's worst path (run 39, -28.0 ps at global route,
   // port_select to ahb_hrdata).
-  logic [PORTS-1:0] port_hit;
   logic [31:0] port_next [PORTS];
   logic [31:0] port_word [PORTS];
   logic read_valid;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      port_hit[port] = read_port == 2'(port);
       port_next[port] = '0;
       for (int event_index = 0; event_index < N_EVENTS; event_index++) begin
         port_next[port] = port_next[port]
-          | (count[port*N_EVENTS+event_index] & {32{port_hit[port] && read_event[event_index]}});
+          | (count[port*N_EVENTS+event_index] & {32{read_port[port] && read_event[event_index]}});
       end
     end
   end

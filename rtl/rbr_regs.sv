@@ -72,23 +72,28 @@ module rbr_regs
   // load them from the bus every cycle, so that no power-up state can hold.
   // ERROR is decided from the retimed reset, one cycle ahead of reset_n, so a
   // transfer sampled at the first edge after rst_n falls is refused.
+  // A read gets one wait state, or the first ERROR cycle in its place.
   logic data_write;
+  logic data_read;
   logic [REGISTERS-1:0] data_select;
   logic data_counter;
   logic [5:0] data_counter_index;
+  logic read_wait;
   logic error_first;
   logic error_second;
 
   always_ff @(posedge clk) begin
     data_write <= transfer && reset_retimed_n && ahb_hwrite;
+    data_read <= transfer && !ahb_hwrite;
     data_select <= transfer ? address_select : '0;
     data_counter <= transfer && address_counter;
     data_counter_index <= ahb_haddr[7:2];
+    read_wait <= transfer && reset_retimed_n && !ahb_hwrite;
     error_first <= transfer && !reset_retimed_n;
     error_second <= error_first;
   end
 
-  assign ahb_hreadyout = !error_first;
+  assign ahb_hreadyout = !error_first && !read_wait;
   assign ahb_hresp = error_first || error_second;
 
   // Capture the write beside the pins at the end of its data phase, and let
@@ -183,41 +188,48 @@ module rbr_regs
       irq <= irq_enable && (|err_status[PORTS-1:0]);
   end
 
-  // Match a counter read against the write in its data phase and the write
-  // that lands at the end of its address phase. The counters' read word
-  // misses both, so the read takes the write's data from the stage instead.
+  // Decode a counter read in its address phase and register the selects, so
+  // that nothing from ahb_haddr reaches the counters in that cycle. A counter
+  // write whose data phase ends with the address phase lands at the edge that
+  // loads the counters' read words, too late for them, so the read takes the
+  // write's data from the stage instead.
   logic read_counter;
   logic forward_next;
-  logic landed_next;
-  logic ahb_write_forward;
-  logic ahb_write_landed;
-  logic [31:0] ahb_write_landed_data;
+  logic [N_EVENTS-1:0] read_event_next;
+  logic [PORTS-1:0] read_port_next;
 
   assign read_counter = transfer && !ahb_hwrite && counter_page;
   assign forward_next = read_counter && data_write && data_counter && ahb_haddr[7:2] == data_counter_index;
-  assign landed_next = read_counter && ahb_write_counter && ahb_haddr[7:2] == ahb_write_counter_index && !forward_next;
-
-  always_ff @(posedge clk) begin
-    ahb_write_forward <= forward_next;
-    ahb_write_landed <= landed_next;
-    ahb_write_landed_data <= ahb_write_data;
-  end
-
-  // Select the counter of every port by address bits 5:2 alone, to keep the
-  // address-phase path short. The read enable qualifies the port choice. It
-  // is low for a read that the stage answers and for a read whose address
-  // phase is the cycle in which a clear waits in the stage, which reads 0.
-  logic [N_EVENTS-1:0] read_event;
-  logic read_enable;
 
   for (genvar e = 0; e < N_EVENTS; e++) begin : g_read_event
-    assign read_event[e] = ahb_haddr[5:2] == 4'(e);
+    assign read_event_next[e] = ahb_haddr[5:2] == 4'(e);
   end
 
-  assign read_enable = read_counter && !clear_landing && !forward_next && !landed_next;
+  for (genvar p = 0; p < PORTS; p++) begin : g_read_port
+    assign read_port_next[p] = read_counter && ahb_haddr[7:6] == 2'(p);
+  end
+
+  // register the read selects
+  logic [N_EVENTS-1:0] read_event;
+  logic [PORTS-1:0] read_port;
+  logic read_counter_valid;
+  logic read_forward;
+
+  always_ff @(posedge clk) begin
+    read_event <= read_event_next;
+    read_port <= read_port_next;
+    read_counter_valid <= read_counter && !forward_next;
+    read_forward <= forward_next;
+  end
+
+  // A clear that waits in the stage in the wait state lands at the edge that
+  // loads the read words, so the counter read returns 0.
+  logic read_enable;
+
+  assign read_enable = read_counter_valid && !clear_landing;
 
   // count events
-  logic [31:0] port_data;
+  logic [31:0] counter_data;
 
   rbr_event_counters u_counters (
     .clk           (clk),
@@ -229,19 +241,10 @@ module rbr_regs
     .write_address (ahb_write_counter_index),
     .write_data    (ahb_write_data),
     .read_event    (read_event),
-    .read_port     (ahb_haddr[7:6]),
+    .read_port     (read_port),
     .read_enable   (read_enable),
-    .read_data     (port_data)
+    .read_data     (counter_data)
   );
-
-  // Read a counter as 0 in the data phase of a read that follows a clear,
-  // since the clear waits in the stage then.
-  logic [31:0] counter_data;
-
-  assign counter_data = clear_landing ? '0
-                      : (ahb_write_data & {32{ahb_write_forward}})
-                        | (ahb_write_landed_data & {32{ahb_write_landed}})
-                        | port_data;
 
   // Copy the straps for STRAPS and the ports. The pins are tied, so the copy
   // needs no reset, and it keeps their input delay off the ports' request path.
@@ -264,16 +267,27 @@ module rbr_regs
   assign read_value[REG_RTT_LOCAL] = {24'd0, rtt_local_next};
   assign read_value[REG_ERR_STATUS] = {24'd0, err_status & ~error_clear};
 
-  // select the read value
-  logic [31:0] register_data;
+  // select the read value in the wait state
+  logic [REGISTERS-1:0] read_select;
+  logic [31:0] read_next;
+
+  assign read_select = data_read ? data_select : '0;
 
   always_comb begin
-    register_data = '0;
+    read_next = ahb_write_data & {32{read_forward}};
     for (int index = 0; index < REGISTERS; index++) begin
-      register_data = register_data | (read_value[index] & {32{data_select[index]}});
+      read_next = read_next | (read_value[index] & {32{read_select[index]}});
     end
   end
 
-  assign ahb_hrdata = register_data | counter_data;
+  // Load the read word in every cycle. It is 0 in the wait state, since no
+  // read is taken at the edge before another transfer.
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk) begin
+    read_word <= read_next;
+  end
+
+  assign ahb_hrdata = read_word | counter_data;
 
 endmodule

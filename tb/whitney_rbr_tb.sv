@@ -259,6 +259,7 @@ module whitney_rbr_tb;
     int skip;
     int expect_resp;
     logic [2:0] size;
+    int hold;
     int serial;
   } ahb_req_t;
 
@@ -270,6 +271,7 @@ module whitney_rbr_tb;
   logic [31:0] ahb_rdata [int];
   logic [31:0] ahb_wait_rdata [int];
   int ahb_edge [int];
+  int ahb_held [int];
   bit ahb_addr_pending;
   ahb_req_t ahb_addr_req;
   bit ahb_data_active;
@@ -680,6 +682,7 @@ module whitney_rbr_tb;
 
   task automatic ahb_step();
     bit completing;
+    bit drive;
     ahb_req_t request;
 
     completing = 1'b0;
@@ -692,6 +695,10 @@ module whitney_rbr_tb;
       ahb_edge[ahb_data_req.serial] = cycle;
       ahb_hwdata = ahb_data_req.wdata;
     end
+
+    // check the response
+    if (!ahb_data_active && cycle > 1 && (!ahb_hreadyout || ahb_hresp))
+      fail($sformatf("hreadyout %b hresp %b outside a data phase", ahb_hreadyout, ahb_hresp));
     if (ahb_data_active) begin
       if (ahb_hresp) ahb_error_cycles++;
       if (ahb_hreadyout) begin
@@ -699,12 +706,17 @@ module whitney_rbr_tb;
         completing = 1'b1;
         ahb_rdata[ahb_data_req.serial] = ahb_hrdata;
         ahb_done[ahb_data_req.serial] = 1'b1;
-        if (ahb_data_req.expect_resp == RESP_OKAY && (ahb_hresp || ahb_error_cycles != 0 || ahb_waits != 0))
-          fail($sformatf("AHB-Lite %s 0x%03h: not a zero-wait OKAY (waits %0d, hresp %b)",
-                         ahb_data_req.write ? "write" : "read", ahb_data_req.addr, ahb_waits, ahb_hresp));
+        if (ahb_data_req.expect_resp == RESP_OKAY
+            && (ahb_hresp || ahb_error_cycles != 0 || ahb_waits != (ahb_data_req.write ? 0 : 1)))
+          fail($sformatf("AHB-Lite %s 0x%03h: not an OKAY with %0d wait states (waits %0d, hresp cycles %0d)",
+                         ahb_data_req.write ? "write" : "read", ahb_data_req.addr, ahb_data_req.write ? 0 : 1,
+                         ahb_waits, ahb_error_cycles));
         if (ahb_data_req.expect_resp == RESP_ERROR && (!ahb_hresp || ahb_error_cycles != 2 || ahb_waits != 1))
           fail($sformatf("AHB-Lite %s 0x%03h: not a two-cycle ERROR (waits %0d, hresp cycles %0d)",
                          ahb_data_req.write ? "write" : "read", ahb_data_req.addr, ahb_waits, ahb_error_cycles));
+        if (!ahb_data_req.write && ahb_waits == 1 && ahb_wait_rdata[ahb_data_req.serial] != 32'h0)
+          fail($sformatf("AHB-Lite read 0x%03h: hrdata 0x%08h in the first data-phase cycle, not 0",
+                         ahb_data_req.addr, ahb_wait_rdata[ahb_data_req.serial]));
       end else begin
         if (ahb_waits == 0) ahb_wait_rdata[ahb_data_req.serial] = ahb_hrdata;
         ahb_waits++;
@@ -716,12 +728,20 @@ module whitney_rbr_tb;
       end
     end
 
-    // drive the next address phase
+    // Drive the next address phase. A pipelined transfer is driven in the wait
+    // states too and held until HREADY is high, as an AHB-Lite master holds it.
+    // HREADY held low by another subordinate starts only after the data phase.
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwrite = 1'b0;
     hready_force_low = 1'b0;
-    if (ahb_queue.size() > 0 && !ahb_data_active && (!completing || ahb_queue[0].pipelined)) begin
+    drive = 1'b0;
+    if (ahb_queue.size() > 0) begin
+      if (ahb_data_active) drive = ahb_queue[0].pipelined && ahb_queue[0].skip == SKIP_NONE && ahb_queue[0].hold == 0;
+      else if (completing) drive = ahb_queue[0].pipelined && ahb_queue[0].hold == 0;
+      else drive = 1'b1;
+    end
+    if (drive) begin
       request = ahb_queue[0];
       ahb_haddr = request.addr;
       ahb_hwrite = request.write;
@@ -739,6 +759,10 @@ module whitney_rbr_tb;
         void'(ahb_queue.pop_front());
         ahb_edge[request.serial] = cycle + 1;
         ahb_done[request.serial] = 1'b1;
+      end else if (request.hold > 0) begin
+        hready_force_low = 1'b1;
+        ahb_queue[0].hold--;
+        ahb_held[request.serial]++;
       end else if (ahb_hreadyout) begin
         void'(ahb_queue.pop_front());
         ahb_addr_pending = 1'b1;
@@ -821,6 +845,12 @@ module whitney_rbr_tb;
 
   task automatic ahb_submit(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit pipelined,
                             input int skip, input int expect_resp, output int serial);
+    ahb_submit_held(write, addr, wdata, pipelined, skip, expect_resp, 0, serial);
+  endtask
+
+  // offer a transfer with HREADY held low by another subordinate for hold cycles
+  task automatic ahb_submit_held(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit pipelined,
+                                 input int skip, input int expect_resp, input int hold, output int serial);
     ahb_req_t request;
     request.write = write;
     request.addr = addr;
@@ -829,10 +859,12 @@ module whitney_rbr_tb;
     request.skip = skip;
     request.expect_resp = expect_resp;
     request.size = ahb_size;
+    request.hold = hold;
     request.serial = ahb_serial_next;
     serial = ahb_serial_next;
     ahb_serial_next++;
     ahb_done[serial] = 1'b0;
+    ahb_held[serial] = 0;
     ahb_queue.push_back(request);
   endtask
 
@@ -1498,6 +1530,8 @@ module whitney_rbr_tb;
     if (ahb_edge[early_serial] != rst_edge0 - 1 || ahb_edge[write_serial] != rst_edge0)
       fail("testbench missed address edges -1 and 0 of reset");
     if (ahb_edge[read_serial] != rst_edge0 + 1) fail("testbench missed address edge 1 of reset");
+    if (ahb_rdata[read_serial] != 32'h5242_0100 + N_CLASSES)
+      fail($sformatf("read refused at edge 1 of reset returned 0x%08h, not the ID", ahb_rdata[read_serial]));
     if (length >= 7) begin
       ahb_submit(1'b1, REG_IG_THRESHOLD, 32'd77, 1'b0, SKIP_NONE, RESP_ERROR, write_serial);
       ahb_wait(write_serial);
@@ -1937,10 +1971,11 @@ module whitney_rbr_tb;
   endtask
 
   // Replay the model's register sequence with one address phase in every
-  // cycle, and place through flits on gcw so that its passed counter counts
-  // an event at each edge that the sequence marks.
+  // cycle but the wait states, and place through flits on gcw so that its
+  // passed counter counts an event at each edge that the sequence marks.
   task automatic run_register_sequence(int count_delay);
     int serials [$];
+    int lines [$];
     int serial;
     int length;
     int start;
@@ -1965,46 +2000,105 @@ module whitney_rbr_tb;
         events++;
       end
     end
-    progress($sformatf("register sequence of %0d transfers and %0d counted events from edge %0d", length, events, start));
+    progress($sformatf("register sequence of %0d edges and %0d counted events from edge %0d", length, events, start));
 
-    // offer the transfers back to back
+    // offer the transfers back to back, none in a wait state
     at_cycle(start - 1);
     for (int i = 0; i < length; i++) begin
       entry = register_sequence[i];
+      if (entry[79]) continue;
       kind = int'(entry[77:76]);
       ahb_submit(kind == 2, entry[75:64], entry[63:32], 1'b1, kind == 0 ? SKIP_IDLE : SKIP_NONE,
                  kind == 0 ? RESP_ANY : RESP_OKAY, serial);
       serials.push_back(serial);
+      lines.push_back(i);
     end
     foreach (serials[i]) ahb_wait(serials[i]);
 
-    // compare the reads with the model
+    // compare the edges and the reads with the model
     reads = 0;
-    for (int i = 0; i < length; i++) begin
-      entry = register_sequence[i];
-      if (ahb_edge[serials[i]] != start + i) begin
-        fail($sformatf("register sequence transfer %0d at edge %0d, not %0d", i, ahb_edge[serials[i]], start + i));
+    foreach (serials[index]) begin
+      entry = register_sequence[lines[index]];
+      if (ahb_edge[serials[index]] != start + lines[index]) begin
+        fail($sformatf("register sequence line %0d at edge %0d, not %0d", lines[index], ahb_edge[serials[index]],
+                       start + lines[index]));
         return;
       end
       if (entry[77:76] == 2'd1) begin
         reads++;
-        if (ahb_rdata[serials[i]] != entry[31:0])
-          fail($sformatf("register sequence transfer %0d: 0x%03h reads 0x%08h, the model 0x%08h",
-                         i, entry[75:64], ahb_rdata[serials[i]], entry[31:0]));
+        if (ahb_rdata[serials[index]] != entry[31:0])
+          fail($sformatf("register sequence line %0d: 0x%03h reads 0x%08h, the model 0x%08h",
+                         lines[index], entry[75:64], ahb_rdata[serials[index]], entry[31:0]));
       end
     end
     wait_placements();
     progress($sformatf("register sequence: %0d reads compared with the model", reads));
   endtask
 
+  // Offer transfers back to back and check the edge of each, which only a
+  // read's wait state delays, then reads that HREADY holds off.
+  task automatic back_to_back_case();
+    localparam int STEPS = 12;
+    logic [11:0] first_counter;
+    logic [11:0] other_counter;
+    bit write [STEPS];
+    logic [11:0] address [STEPS];
+    logic [31:0] value [STEPS];
+    int offset [STEPS];
+    int serials [STEPS];
+    int serial;
+    int last;
+
+    first_counter = counter_address(LCW, EVENT_DEFLECTED);
+    other_counter = counter_address(GCCW, EVENT_SWAPPED);
+    ahb_write(other_counter, 32'h2222_0002);
+
+    // write, read and clear in every order
+    write = '{1, 0, 0, 0, 1, 0, 1, 0, 1, 0, 0, 1};
+    address = '{first_counter, first_counter, first_counter, other_counter, other_counter, other_counter,
+                REG_IG_THRESHOLD, REG_IG_THRESHOLD, REG_CTRL, first_counter, other_counter, REG_CTRL};
+    value = '{32'h1111_0001, 32'h1111_0001, 32'h1111_0001, 32'h2222_0002, 32'h3333_0003, 32'h3333_0003,
+              32'h0000_0777, 32'h0000_0777, 32'h3, 32'h0, 32'h0, 32'h1};
+    offset = '{0, 1, 3, 5, 7, 8, 10, 11, 13, 14, 16, 18};
+    for (int i = 0; i < STEPS; i++) begin
+      ahb_submit(write[i], address[i], value[i], i > 0, SKIP_NONE, RESP_OKAY, serial);
+      serials[i] = serial;
+    end
+    ahb_wait(serials[STEPS - 1]);
+    for (int i = 0; i < STEPS; i++) begin
+      if (ahb_edge[serials[i]] - ahb_edge[serials[0]] != offset[i])
+        fail($sformatf("back-to-back transfer %0d at edge %0d after the first, not %0d", i,
+                       ahb_edge[serials[i]] - ahb_edge[serials[0]], offset[i]));
+      if (!write[i] && ahb_rdata[serials[i]] != value[i])
+        fail($sformatf("back-to-back read %0d of 0x%03h returned 0x%08h, expected 0x%08h", i, address[i],
+                       ahb_rdata[serials[i]], value[i]));
+    end
+
+    // hold a read and a write off with HREADY, each right after a write
+    ahb_write(first_counter, 32'h4444_0004);
+    ahb_submit_held(1'b0, first_counter, 32'h0, 1'b0, SKIP_NONE, RESP_OKAY, 3, serial);
+    ahb_wait(serial);
+    if (ahb_held[serial] != 3 || ahb_rdata[serial] != 32'h4444_0004)
+      fail($sformatf("read held for %0d cycles returned 0x%08h, expected 3 and 0x44440004", ahb_held[serial], ahb_rdata[serial]));
+    ahb_write(REG_IG_THRESHOLD, 32'd99);
+    ahb_submit_held(1'b1, REG_IG_THRESHOLD, 32'd100, 1'b0, SKIP_NONE, RESP_OKAY, 2, last);
+    ahb_submit(1'b0, REG_IG_THRESHOLD, 32'h0, 1'b1, SKIP_NONE, RESP_OKAY, serial);
+    ahb_wait(serial);
+    if (ahb_held[last] != 2 || ahb_edge[serial] != ahb_edge[last] + 1 || ahb_rdata[serial] != 32'd100)
+      fail($sformatf("write held for %0d cycles, read at edge %0d after it returned %0d", ahb_held[last],
+                     ahb_edge[serial] - ahb_edge[last], ahb_rdata[serial]));
+    progress("back-to-back transfers, and transfers held off by HREADY, checked");
+  endtask
+
   task automatic run_ahb();
     int serial;
+    int last_serial;
     int serials [$];
     int first_edge;
     int increment_edge;
     int stream_start;
     int stream_length;
-    int landing_edge;
+    int replace_edge;
     int expected;
     int id;
     int sent;
@@ -2114,6 +2208,7 @@ module whitney_rbr_tb;
     ahb_submit(1'b0, REG_IG_THRESHOLD, 32'h0, 1'b1, SKIP_NONE, RESP_OKAY, serial);
     ahb_wait(serial);
     if (ahb_rdata[serial][15:0] != 16'd100) fail($sformatf("read right after a write returned %0d", ahb_rdata[serial][15:0]));
+    back_to_back_case();
     progress("unmapped, byte-address, untaken and back-to-back transfers checked");
 
     // write ones to a clear status
@@ -2144,24 +2239,30 @@ module whitney_rbr_tb;
     pass_flits(LCW, 16);
     expect_register(counter_address(LCW, EVENT_PASSED), 32'hFFFF_FFFF, 32'd8, "lcw passed count across the wrap");
 
-    // find the count delay by reading every cycle
-    ahb_write(counter_address(GCW, EVENT_PASSED), 32'h0);
-    step(4);
-    first_edge = now() + 4;
-    place_flit(GCW, KIND_PASS, -1, -1, first_edge, -1, 1'b0);
-    foreach (serials[i]) serials.delete();
-    for (int i = 0; i < 24; i++) begin
-      ahb_submit(1'b0, counter_address(GCW, EVENT_PASSED), 32'h0, i > 0, SKIP_NONE, RESP_OKAY, serial);
-      serials.push_back(serial);
-    end
-    ahb_wait(serials[23]);
+    // Find the count delay from back-to-back reads, which sample every other
+    // edge, so read once from an even and once from an odd edge.
     increment_edge = -1;
-    for (int i = 0; i < 24; i++) if (increment_edge < 0 && ahb_rdata[serials[i]] == 32'd1) increment_edge = ahb_edge[serials[i]];
-    if (increment_edge < 0) begin
-      fail("gcw passed counter did not count one flit");
-      increment_edge = placed_cycle[GCW] + 4;
+    for (int offset = 0; offset < 2; offset++) begin
+      int found;
+      ahb_write(counter_address(GCW, EVENT_PASSED), 32'h0);
+      step(4);
+      first_edge = now() + 4 + offset;
+      place_flit(GCW, KIND_PASS, -1, -1, first_edge, -1, 1'b0);
+      foreach (serials[i]) serials.delete();
+      for (int i = 0; i < 16; i++) begin
+        ahb_submit(1'b0, counter_address(GCW, EVENT_PASSED), 32'h0, i > 0, SKIP_NONE, RESP_OKAY, serial);
+        serials.push_back(serial);
+      end
+      ahb_wait(serials[15]);
+      for (int i = 1; i < 16; i++)
+        if (ahb_edge[serials[i]] != ahb_edge[serials[i - 1]] + 2) fail("back-to-back reads not two edges apart");
+      found = -1;
+      for (int i = 0; i < 16; i++) if (found < 0 && ahb_rdata[serials[i]] == 32'd1) found = ahb_edge[serials[i]];
+      if (found < 0) fail("gcw passed counter did not count one flit");
+      else if (increment_edge < 0 || found - placed_cycle[GCW] < increment_edge) increment_edge = found - placed_cycle[GCW];
+      wait_placements();
     end
-    increment_edge = increment_edge - placed_cycle[GCW];
+    if (increment_edge < 0) increment_edge = 3;
     progress($sformatf("passed counter shows a flit %0d cycles after its input cycle", increment_edge));
 
     // write a counter while it counts
@@ -2171,11 +2272,11 @@ module whitney_rbr_tb;
     at_cycle(stream_start + increment_edge + 18);
     ahb_submit(1'b1, counter_address(GCW, EVENT_PASSED), 32'h0000_1000, 1'b0, SKIP_NONE, RESP_OKAY, serial);
     ahb_wait(serial);
-    landing_edge = ahb_edge[serial] + 2;
+    replace_edge = ahb_edge[serial] + 1;
     wait_placements();
     step(30);
     expected = 32'h1000;
-    for (int i = 0; i < stream_length; i++) if (stream_start + i + increment_edge > landing_edge) expected++;
+    for (int i = 0; i < stream_length; i++) if (stream_start + i + increment_edge > replace_edge) expected++;
     expect_register(counter_address(GCW, EVENT_PASSED), 32'hFFFF_FFFF, expected, "counter written while counting");
     progress("counting, enable, wrap and write-while-counting checked");
 
@@ -2200,8 +2301,21 @@ module whitney_rbr_tb;
     step(1);
     ig_low_from = rst_edge0 + 3;
     ig_low_to = rst_edge0 + 4 + 1;
+
+    // Read at edge 1 of reset, and hold the next read through the first ERROR
+    // cycle. Each returns the register as after its address edge.
+    at_cycle(rst_edge0);
+    ahb_submit(1'b0, REG_RTT_LOCAL, 32'h0, 1'b0, SKIP_NONE, RESP_ERROR, serial);
+    ahb_submit(1'b0, REG_RTT_GLOBAL, 32'h0, 1'b1, SKIP_NONE, RESP_ERROR, last_serial);
     at_cycle(rst_edge0 + 3);
     rst_level = 1'b1;
+    ahb_wait(last_serial);
+    if (ahb_edge[serial] != rst_edge0 + 1 || ahb_edge[last_serial] != rst_edge0 + 3)
+      fail($sformatf("refused reads at edges %0d and %0d of reset, not 1 and 3", ahb_edge[serial] - rst_edge0,
+                     ahb_edge[last_serial] - rst_edge0));
+    if (ahb_rdata[serial] != 32'h3C || ahb_rdata[last_serial] != 32'd48)
+      fail($sformatf("refused reads of RTT_LOCAL and RTT_GLOBAL returned %0d and %0d, not 60 and 48", ahb_rdata[serial],
+                     ahb_rdata[last_serial]));
     step(2);
     expect_register(REG_ID, 32'hFFFF_FFFF, 32'h5242_0100 + N_CLASSES, "ID after reset");
     expect_register(REG_STRAPS, 32'hF, {28'h0, strap_side, strap_ring_id}, "STRAPS after reset");
@@ -2218,15 +2332,15 @@ module whitney_rbr_tb;
 
     // read counting counters in reset
     for (int p = 0; p < PORTS; p++) begin
+      reset_count_case(p, 2);
       reset_count_case(p, 3);
-      reset_count_case(p, 4);
     end
     progress("no event counted in reset, at either edge that the last events reach the counters");
   endtask
 
   // The last events before reset reach the counters at edges 2 and 3, which
-  // must drop them. A counter read refused at edge 3 or 4 of reset shows the
-  // counter after edge 2 or 3 in the first ERROR cycle, so it must read 0.
+  // must drop them. A counter read refused at edge 2 or 3 of reset returns the
+  // counter after that edge in the second ERROR cycle, so it must read 0.
   task automatic reset_count_case(int port, int read_edge);
     int id;
     int sent;
@@ -2256,9 +2370,9 @@ module whitney_rbr_tb;
     // check the refused read
     if (ahb_edge[serial] != rst_edge0 + read_edge)
       fail($sformatf("testbench missed address edge %0d of reset", read_edge));
-    else if (ahb_wait_rdata[serial] != 32'h0)
+    else if (ahb_rdata[serial] != 32'h0)
       fail($sformatf("COUNT_%0d_%0d read at edge %0d of reset shows 0x%08h, counted in reset",
-                     port, EVENT_INHIBITED, read_edge, ahb_wait_rdata[serial]));
+                     port, EVENT_INHIBITED, read_edge, ahb_rdata[serial]));
 
     // write off the lost head
     at_cycle(rst_edge0 + 6);
@@ -2267,7 +2381,7 @@ module whitney_rbr_tb;
     expect_register(counter_address(port, EVENT_INHIBITED), 32'hFFFF_FFFF, 32'h0,
                     $sformatf("COUNT_%0d_%0d after a reset with its head held", port, EVENT_INHIBITED));
     progress($sformatf("%s inhibited counter at %0d before reset, read at edge %0d of reset: 0x%08h",
-                       port_name(port), data, read_edge, ahb_wait_rdata[serial]));
+                       port_name(port), data, read_edge, ahb_rdata[serial]));
   endtask
 
   // por run
@@ -2483,6 +2597,7 @@ module whitney_rbr_tb;
     int swap_cycle;
     int inhibited_gaps;
     int swaps_before [PORTS];
+    int swap_serials [PORTS];
     int inhibited_before;
     int threshold;
     logic [31:0] data;
@@ -2530,6 +2645,10 @@ module whitney_rbr_tb;
     // clear the count by a normal injection
     threshold = 80;
     ahb_write(REG_IG_THRESHOLD, threshold);
+    ahb_read(counter_address(GCCW, EVENT_SWAPPED), data);
+    swaps_before[GCCW] = int'(data);
+    ahb_read(counter_address(LCCW, EVENT_SWAPPED), data);
+    swaps_before[LCCW] = int'(data);
     coordinator_gap(GCW, gap_cycle);
     inhibit_level = 4'b0100;
     if (last_inject_cycle[GCW] != gap_cycle + 3) fail("gcw did not inject into the free slot");
@@ -2543,11 +2662,13 @@ module whitney_rbr_tb;
     end
     if (refill == 0) fail("freed gcw entry was never refilled");
 
-    // swap three times within IG_THRESHOLD
-    for (int p = 0; p < PORTS; p++) begin
-      ahb_read(counter_address(p, EVENT_SWAPPED), data);
-      swaps_before[p] = int'(data);
-    end
+    // Swap three times within IG_THRESHOLD. Read the counters of the swapping
+    // ports back to back to leave time for the swaps.
+    ahb_submit(1'b0, counter_address(GCW, EVENT_SWAPPED), 32'h0, 1'b0, SKIP_NONE, RESP_OKAY, swap_serials[GCW]);
+    ahb_submit(1'b0, counter_address(LCW, EVENT_SWAPPED), 32'h0, 1'b1, SKIP_NONE, RESP_OKAY, swap_serials[LCW]);
+    ahb_wait(swap_serials[LCW]);
+    swaps_before[GCW] = int'(ahb_rdata[swap_serials[GCW]]);
+    swaps_before[LCW] = int'(ahb_rdata[swap_serials[LCW]]);
     first = now() + 4;
     if (first + 40 > gap_cycle + 3 + threshold - 10) fail("testbench too slow to swap within IG_THRESHOLD");
     for (int s = 0; s < 3; s++) begin
