@@ -100,15 +100,15 @@ place_edge_pins $inputs south [spread_slots $slots [llength $inputs]]
 
 # Place the north edge: clk at the middle, the AHB-Lite interface and irq
 # around it, over the switch, and the coordinator wires, straps, reset and
-# scan above the east port. The address-phase read path runs from the
-# address pins to the read words of every port's counters, whose east half
-# sits in the east band. With the AHB-Lite pins above the west port (run 36)
-# that path reached some 200 um to the far east counters and was the worst
-# setup path, ahb_haddr[5] to u_regs.u_counters.port_word[71] at -48.9 ps
-# after the repair at global route. From the middle the farthest counters of
-# either band lie some 125 um away, and the pin stage of the write and the
-# read value of the west band's block sit at the band's east end, next to
-# the pins.
+# scan above the east port. Before reads took a wait state, the
+# address-phase read path ran from the address pins to the read words of
+# every port's counters, whose east half sits in the east band. With the
+# AHB-Lite pins above the west port (run 36) that path reached some 200 um
+# to the far east counters and was the worst setup path, ahb_haddr[5] to
+# u_regs.u_counters.port_word[71] at -48.9 ps after the repair at global
+# route. From the middle the farthest counters of either band lie some 125 um
+# away, and the pin stage of the write and the read value of the west band's
+# block sit at the band's east end, next to the pins.
 proc bus {name width} {
   set pins {}
   for {set bit 0} {$bit < $width} {incr bit} {

@@ -484,8 +484,17 @@ proc grt_port_leaves {args} {
     if {$parent eq "" || ![string match clkbuf_* [$parent getName]]} {
       error "$leaf: port registers [expr {($arrival - $mean) * 1e12}] ps late, with no tree buffer above"
     }
+    # Feed the leaf from a buffer of its own beside its parent, on the
+    # parent's input net, so that the long wire to the leaf no longer loads
+    # the parent and its other leaves. Driving the leaf from the parent's
+    # input net itself hung its wire on a level-1 net of the tree (run 54:
+    # 64 fF on clkbuf_1_1_0_clk_regs and a 167 ps stage below it), and made
+    # four of five late leaves later still.
+    lassign [$parent getLocation] x y
+    set feed [add_clock_buffer clkbuf_port_feed_$leaf [[$parent findITerm A] getNet] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+    [$buffer findITerm A] connect [tree_output_net $feed]
     dict set moved $leaf [expr {$arrival - $mean}]
   }
   global_route -end_incremental -allow_congestion
@@ -529,7 +538,7 @@ proc grt_port_leaves {args} {
   estimate_parasitics -global_routing
   lassign [port_leaf_arrivals $port_registers] mean leaves
   dict for {leaf before} $moved {
-    log_step [format "%s: port registers %+.1f ps from the mean on the global routes, %+.1f ps driven from one level up" \
+    log_step [format "%s: port registers %+.1f ps from the mean on the global routes, %+.1f ps with a feed buffer of its own" \
       $leaf [expr {$before * 1e12}] [expr {([dict get $leaves $leaf] - $mean) * 1e12}]]
   }
   reread_constraints
