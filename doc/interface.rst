@@ -545,6 +545,10 @@ holds its address phase while ``ahb_hready`` is low, and the subordinate takes
 a transfer only at an edge at which ``ahb_hready`` is high. ``ahb_hrdata`` is
 undefined outside the data phase of a read.
 
+Outside a data phase ``ahb_hreadyout`` is high and ``ahb_hresp`` is low, from
+the third clock edge after power-up on. The response registers have no reset,
+so until then they can show any value.
+
 A read returns the value that the register or counter holds after edge *A*,
 with any write that has landed by that edge. A write whose data phase ends at
 edge *A* is included too (see `Write timing`_). A counter read therefore

@@ -583,3 +583,36 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 
      - eighth pass
+   * - 52
+     - ``whitney_rbr``
+     - side build on the partitions' clock-tree views, three ECO rounds, the later two by sizes only
+     - −10.4 (flow report after the second round)
+     - −36.7 (flow report)
+     - +8.0 at FF (flow report)
+     - 
+     - 0 after each ECO round
+     - 
+     - 
+     - ninth pass
+   * - 53
+     - ``rbr_port``, ``rbr_switch``
+     - from an empty folder on ``7a8fdcd`` to GDS and abstracts; sign-off: port SIGNOFF PASS, switch open only on its die-area goal
+     - port +7.2, switch +4.8 (sign-off)
+     - 0.0
+     - port +8.3, switch +13.4 at FF (sign-off)
+     - 
+     - 0 after the ECO
+     - 27,000 / 27,492 (final report)
+     - 4,695.6 / 2,914.8 die
+     - ninth pass
+   * - 54
+     - ``whitney_rbr``
+     - detailed route on run 53, stopped in the first ECO round
+     - −27.8 (before the ECO)
+     - −61.1
+     - −72.9 at FF
+     - 
+     - 0
+     - 
+     - 
+     - ninth pass

@@ -697,7 +697,7 @@ module whitney_rbr_tb;
     end
 
     // check the response
-    if (!ahb_data_active && cycle > 1 && (!ahb_hreadyout || ahb_hresp))
+    if (!ahb_data_active && cycle > 2 && (!ahb_hreadyout || ahb_hresp))
       fail($sformatf("hreadyout %b hresp %b outside a data phase", ahb_hreadyout, ahb_hresp));
     if (ahb_data_active) begin
       if (ahb_hresp) ahb_error_cycles++;

@@ -454,15 +454,22 @@ set split 0
 foreach net [$block getNets] {
   set east_pins {}
   set other 0
+  set clock 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      set clock 1
+    }
     if {[string match "u_config_east.*" [[$iterm getInst] getName]]} {
       lappend east_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     } else {
       incr other
     }
   }
-  if {[llength $east_pins] == 0 || $other == 0} continue
+  # Leave the clock to the tree. Split here, the east copy's registers got
+  # a tree of their own behind this buffer, and in run 55 its leaf in the
+  # channel between the east ports was clocked 124.5 ps after the mean.
+  if {[llength $east_pins] == 0 || $other == 0 || $clock} continue
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $east_pins -buffer_name config_east_buffer_$split \
     -net_name config_east_net_$split
   # Find the new buffer as the driver of the first east load. The list of

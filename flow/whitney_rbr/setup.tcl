@@ -644,12 +644,17 @@ proc eco_port_leaves {args} {
 proc eco_touch_up {args} {
   if {[info procs ::mend_hold] eq "" || [info exists ::eco_touch_up_done]} return
   set ::eco_touch_up_done 1
-  # From the second ECO round on, only the slew mend follows the repair. On run
-  # 47's routed result, the touch-up's repair_design stopped with RSZ-0074
-  # (no tree from the global routes for a net of an earlier repair); with
-  # the mend alone, the round (run 48) routed to -2.1 ps from -7.8 ps and
-  # left no pin over the slew limit.
+  # From the second ECO round on, only slew is repaired after the setup
+  # repair. On run 47's routed result this repair_design stopped with
+  # RSZ-0074 (no tree from the global routes for a net of an earlier
+  # repair), so a stop is logged and the slew mend still follows. Without
+  # it, the first round's route of run 55 moved a scan-enable net into the
+  # channel between the east ports (net6908, five pins), which no later round
+  # repaired, and sign-off found 0.374 ns of slew there.
   if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) >= 2} {
+    if {[catch {repair_design -slew_margin 15 -cap_margin 5} message]} {
+      log_step "repair_design stopped: $message"
+    }
     mend_long_wire_slew
     return
   }

@@ -11,56 +11,50 @@ flits per cycle between the rings. The top level holds the eject stations, the
 injection-guarantee wires and an AHB-Lite register block with 40 event
 counters.
 
-![Routed port](doc/images/rbr_port_routed.png)
+![Routed top](doc/images/whitney_rbr_routed.png)
 
-The routed ring port of run 34 (92.0 x 51.0 um, image from `flow/image.tcl`
-by `make gds-rbr_port`); runs 38 and 41 rebuilt it from the committed files
-with the same figures. The routed switch of run 29 is in
-doc/images/rbr_switch_routed.png. The routed top of run 49 (268.5 x 137.8 um, partitions shown as their
-abstracts, image from `flow/image.tcl` in the side copy that finished it) is
-in doc/images/whitney_rbr_routed.png.
+The routed top of run 55 (268.5 x 137.8 um, partitions shown as their
+abstracts, image from `flow/image.tcl` by `make gds-whitney_rbr`), built
+with its partitions from an empty folder. The routed port and switch of
+run 53 are in doc/images/rbr_port_routed.png and
+doc/images/rbr_switch_routed.png.
 
 ## Status
 
-Eighth pass, under way. **Nothing is signed off.** The main build holds the
-switch of run 45, the port of run 46 and the top of run 49 up to its ECO;
-the top's ECO stage failed after its second round had saved its database
-(the flow script was edited under the running session), and its finish and
-sign-off were run from that database in a side copy. The figures of this
-section come from commit `7ea4dfe` and the runs it names. See
-`runs/eighth-pass.rst`, `runs/seventh-pass.rst` and `runs/signoff.csv`.
+Ninth pass. **The design is not signed off.** The machine of this pass
+started without a build folder, so every level was built again from the
+committed files in an empty folder outside the checkout: the partitions
+from `7a8fdcd` (run 53) and the top from `0a89749` (run 55), at the flow's
+thread counts. The figures of this section come from those runs, whose
+commits differ from this one only in records. See `runs/ninth-pass.rst`,
+`runs/runs.rst` and `runs/signoff.csv`.
 
-- Transfer switch (run 45, sign-off run 45): SIGNOFF OPEN with 26 checks
-  passed, only its die-area goal open (2,914.8 against 2,350 um2). Setup
-  +4.8 ps at SS, hold +13.4 ps at FF.
-- Ring port: the committed flow now runs two ECO rounds on the port. Side
-  run 50 (run 46's route, the second round, finish and stream by `make`)
-  passes every sign-off check but the stale pending row of its old miss,
-  now removed: setup +7.2 ps at SS (run 46: −1.7 ps on `scan_out[1]`), hold
-  +8.3 ps at FF, drop 0.38% and 0.33%. The main build's port is still
-  run 46.
-- Top (run 49, sign-off in the side copy): setup −16.5 ps at SS on 24
-  endpoints (run 43: −46.2 ps on 90), hold +7.9 ps, no pin over the slew
-  limit (23 in run 43), drop 0.32% VDD and 0.35% VSS against 1.5%; LVS,
-  equivalence, gate-level simulation, grid and routing pass, and DRC shows
-  only the M4.W.3 markers on the SRAM abstracts' pins. New miss: port skew
-  52.5 ps against 47.05 ps on 3 of 289 port registers (`por_retimed_n`).
-- Why the top's ECO reads better than its route: an extracted net keeps
-  its SPEF network when the repair connects one of its pins anew (pin swap,
-  buffer, clone), and the timer then sees that connection with no wire. A
-  single pin swap done by hand on run 47's result moved a read path from
-  −6.6 to +48.3 ps on the timer, and its route gave −2.2 ps. Both ECO rounds
-  of run 49 ended at +12.4 and +8.1 ps on the repair's reading and at −18.6
-  and −16.5 ps routed. The port's second round, which only resized cells,
-  ended within 0.2 ps of its reading, and side run 51, run 48's top round
-  with setup moves that keep connections, read −1.4 ps and routed to
-  +1.1 ps (flow report, no sign-off yet).
-- Flat timing of run 49: func setup −24.9 ps, func hold −12.0 ps and shift
-  hold −5.1 ps, the hold misses on top inputs into top registers.
-- A release build from an empty folder of `7ea4dfe` is under way outside
-  the checkout. Its port is done and is the same routed and ECO database
-  as runs 46 and 50 (final report +9.2 ps); the switch had reached its ECO.
-- CI: `.ci/run` passed on `15e5d18` (15 min 34 s) and `e2a89b5` (14 min 57 s), each a clean clone with an
+- Ring port (run 53, signoff 1.6d): SIGNOFF PASS, 28 checks passed. Setup
+  +7.2 ps at SS, hold +8.3 ps at FF, 60.3 mW, die 4,695.6 um2, the same
+  figures as run 50.
+- Transfer switch (run 53): SIGNOFF OPEN with 26 checks passed, only its
+  die-area goal open (2,914.8 against 2,350 um2). Setup +4.8 ps, hold
+  +13.4 ps.
+- Top (run 55): TOP_SIGNOFF_LINE
+- Every AHB-Lite read now takes one wait state (writes none), so the
+  address-phase select into the 160 counters' read words, which missed by
+  16.5 ps at sign-off of run 49 and could not be closed by the ECO, has a
+  full cycle. The interface specification, the model, the vectors and the
+  testbench follow it.
+- The top's ECO runs three rounds, the later two repairing setup only by
+  sizes and threshold voltages, which keep every connection and so read
+  the extracted wiring as routed. In run 55 the rounds routed to −11.9,
+  +10.0 and +10.0 ps. The step that balances the port registers' leaves at
+  global route now feeds a late leaf from a buffer of its own, and each ECO
+  round trims the leaves' delay buffers on the extracted wiring.
+- Flat timing of run 53 and run 55 (`make flat-timing`): PASS in both modes,
+  func setup +10.0 ps at SS, func hold +6.4 ps and shift hold +7.9 ps at FF,
+  every boundary budget met (`pass_clear` 346.7 against 350 ps, the
+  switch's `xin_*` 196.3 against 200 ps). The flat run now counts the top's
+  port budgets from the top's own registers, as the top's sign-off does.
+  The partitions' registers are clocked 26 to 37 ps before the top's on
+  average at SS (mean 302 to 308 ps against 334 ps).
+- CI: `.ci/run` passed on `0a89749` (8 min 18 s), a clean clone with an
   empty HOME.
 
 | Target | Specification | Measured | Run |
