@@ -927,36 +927,30 @@ named there stands in for it.
      - Level
      - What is open
      - Run
-   * - ``whitney_rbr:slack``
-     - ``whitney_rbr``
-     - Setup −16.5 ps at SS on 24 endpoints, the counter writes from the
-       registered write data and the address-phase reads from
-       ``ahb_haddr`` into the read words. Hold passes.
-     - 49
    * - ``whitney_rbr:clocks:port_skew/*``
      - ``whitney_rbr``
-     - Port skew 52.5 ps at SS against 47.05 ps on 3 of 289 port
-       registers, ``por_retimed_n`` the latest.
-     - 49
+     - Port skew 124.5 ps at SS against 47.05 ps on 1 of 248 port
+       registers, the east configuration copy, whose clock the floorplan
+       had split off onto a tree of its own. Fixed in the flow, run 56 under
+       way.
+     - 55
+   * - ``whitney_rbr:electrical:slew/*``
+     - ``whitney_rbr``
+     - Two pins at 0.374 ns against 0.32 ns on one scan-enable net in the
+       channel between the east ports. Fixed in the flow, run 56 under way.
+     - 55
    * - ``whitney_rbr:electrical:port_buffers``
      - ``whitney_rbr``
      - tool: the 1,710 ring ports wired straight to a partition pin meet the
        partition's own port buffer, which the command does not see.
        ``make check-feedthrough`` passes.
-     - 43, 49
+     - 43, 49, 55
    * - ``whitney_rbr:drc:rule/M4.W.3``
      - ``whitney_rbr``
-     - tool: 502 markers, all on the SRAM abstracts' 0.096 um M4 supply
+     - tool: 634 markers, all on the SRAM abstracts' 0.096 um M4 supply
        pins, which the DRC draws in place of the SRAMs' layout.
        ``make check-sram-markers`` passes.
-     - 43, 49
-   * - ``flat_timing``
-     - all
-     - Func setup −24.9 ps at SS on 34 endpoints, func hold −12.0 ps and
-       shift hold −5.1 ps at FF on top inputs into top registers, and
-       ``pass_clear`` 17 ps over the port's 350 ps input budget while the
-       whole path keeps 12.3 ps.
-     - 49
+     - 43, 49, 55
    * - ``rbr_switch:goals:die_area_um2``
      - ``rbr_switch``
      - 2,915 um2 against 2,350 um2. The crossbar does not route globally at

@@ -586,8 +586,8 @@ placed instance, taps included. A record of each run is beside this table.
    * - 52
      - ``whitney_rbr``
      - side build on the partitions' clock-tree views, three ECO rounds, the later two by sizes only
-     - −10.4 (flow report after the second round)
-     - −36.7 (flow report)
+     - −10.7 (flow report after the third round)
+     - −39.1 (flow report)
      - +8.0 at FF (flow report)
      - 
      - 0 after each ECO round
@@ -615,4 +615,15 @@ placed instance, taps included. A record of each run is beside this table.
      - 0
      - 
      - 
+     - ninth pass
+   * - 55
+     - ``whitney_rbr``
+     - from synthesis on run 53 with the read wait state, to GDS; sign-off: setup and hold met, open on port skew, slew, gate-level simulation, levels, record and the two tool rows
+     - +10.0 (sign-off)
+     - 0.0
+     - +8.2 at FF (sign-off)
+     - 
+     - 0 after each ECO round
+     - 
+     - 36,995 die, 262.4 mW
      - ninth pass

@@ -35,15 +35,15 @@ whitney_rbr,bench_port_payload_gbps,272
 whitney_rbr,bench_through_latency_cycles,3
 whitney_rbr,bench_transfer_flits_per_cycle,4
 whitney_rbr,bench_transfer_latency_cycles,10
-whitney_rbr,cell_area_um2,2382.33
+whitney_rbr,cell_area_um2,2340.3
 whitney_rbr,core_area_um2,36533.3
 whitney_rbr,die_area_um2,36995.1
 whitney_rbr,excepted_endpoints,0
 whitney_rbr,exceptions,2
-whitney_rbr,hold_slack_ns,0.008177
+whitney_rbr,hold_slack_ns,0.00822
 whitney_rbr,period_ns,0.941
-whitney_rbr,power_mw,262.556
-whitney_rbr,setup_slack_ns,-0.046156
-whitney_rbr,synth_cells,12366
-whitney_rbr,timed_endpoints,21068
-whitney_rbr,wire_length_um,307324
+whitney_rbr,power_mw,262.35
+whitney_rbr,setup_slack_ns,0.009988
+whitney_rbr,synth_cells,12678
+whitney_rbr,timed_endpoints,21132
+whitney_rbr,wire_length_um,296500

@@ -25,9 +25,11 @@ Ninth pass. **The design is not signed off.** The machine of this pass
 started without a build folder, so every level was built again from the
 committed files in an empty folder outside the checkout: the partitions
 from `7a8fdcd` (run 53) and the top from `0a89749` (run 55), at the flow's
-thread counts. The figures of this section come from those runs, whose
-commits differ from this one only in records. See `runs/ninth-pass.rst`,
-`runs/runs.rst` and `runs/signoff.csv`.
+thread counts. The figures of this section come from those runs. Commit
+`36c210f` then changed the top's floorplan, its later ECO rounds and the
+bench's power-up check for the misses that run 55 showed, and run 56 is
+built on it. See `runs/ninth-pass.rst`, `runs/runs.rst` and
+`runs/signoff.csv`.
 
 - Ring port (run 53, signoff 1.6d): SIGNOFF PASS, 28 checks passed. Setup
   +7.2 ps at SS, hold +8.3 ps at FF, 60.3 mW, die 4,695.6 um2, the same
@@ -35,7 +37,16 @@ commits differ from this one only in records. See `runs/ninth-pass.rst`,
 - Transfer switch (run 53): SIGNOFF OPEN with 26 checks passed, only its
   die-area goal open (2,914.8 against 2,350 um2). Setup +4.8 ps, hold
   +13.4 ps.
-- Top (run 55): TOP_SIGNOFF_LINE
+- Top (run 55, sign-off on signoff 1.6d): SIGNOFF FAIL with 22 checks
+  passed. Setup +10.0 ps at SS and hold +8.2 ps at FF, so timing is met
+  (run 49: −16.5 ps); LVS, equivalence, grid, routing, power and the bench
+  pass. Still failing: port skew 124.5 ps on the east configuration copy
+  and two pins at 0.374 ns of slew (both traced and fixed in the flow of
+  `36c210f`, run 56 under way), gate-level simulation (the bench checked
+  the AHB-Lite response one edge too early after power-up; with the bench
+  of `36c210f` all 24 runs pass on run 55's netlists), `levels` (the
+  partitions' sign-off runs predate the RTL change; run again on
+  `36c210f`) and `record`; the two `tool:` items stay open.
 - Every AHB-Lite read now takes one wait state (writes none), so the
   address-phase select into the 160 counters' read words, which missed by
   16.5 ps at sign-off of run 49 and could not be closed by the ECO, has a
@@ -52,67 +63,62 @@ commits differ from this one only in records. See `runs/ninth-pass.rst`,
   every boundary budget met (`pass_clear` 346.7 against 350 ps, the
   switch's `xin_*` 196.3 against 200 ps). The flat run now counts the top's
   port budgets from the top's own registers, as the top's sign-off does.
-  The partitions' registers are clocked 26 to 37 ps before the top's on
-  average at SS (mean 302 to 308 ps against 334 ps).
+  In the functional mode at SS the partitions' registers are clocked 26 to
+  32 ps before the top's on average (302 to 308 ps against 334 ps).
 - CI: `.ci/run` passed on `0a89749` (8 min 18 s), a clean clone with an
   empty HOME.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup +7.2 ps at SS, hold +8.3 ps at FF; switch: setup +4.8 ps, hold +13.4 ps; top: setup −16.5 ps at SS on 24 endpoints, hold +7.9 ps; flat: setup −24.9 ps, hold −12.0 ps | sign-off of side run 50, run 45, sign-off of run 49 (side copy); flat timing on run 49 |
-| Clock, shift | 10 ns | port and switch: pass | sign-off runs 46, 45 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup +7.2 ps at SS, hold +8.3 ps at FF; switch: setup +4.8 ps, hold +13.4 ps; top: setup +10.0 ps, hold +8.2 ps; flat: setup +10.0 ps, hold +6.4 ps | sign-off of runs 53 and 55; flat timing on runs 53 and 55 |
+| Clock, shift | 10 ns | every level: pass; flat hold +7.9 ps | sign-off of runs 53 and 55; flat timing |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
 | Through latency | at most 4 cycles | 3 | bench `latency` |
 | Transfer latency | at most 13 cycles | 10 | bench `latency` |
 | Starting utilization | port 54%, switch 50% | port 54.1%; switch 37.8%, whose crossbar does not route globally at 50% | floorplan check, runs 23 and 24 |
-| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off runs 50, 45, 49 |
+| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off of runs 53 and 55 |
 | Aspect ratio | about 6:1 | 1.95:1 | run 36 |
 | Plain channels | at most 12 um | station channels 10.032 um, middle channel 4.056 um, end margins 10.176 um | run 36 |
 | Layers | partitions M1–M6, top to M7, M8–M9 power | port and switch routed on M2–M6, top on M2–M7, M8 and M9 power straps of 2 um | sign-off runs 46, 45, 43 |
-| Static IR drop | 0.5% per partition, 1.5% top | port 0.38% on VDD, 0.33% on VSS; switch 0.39% on VDD, 0.45% on VSS; top 0.32% on VDD, 0.35% on VSS | sign-off runs 50, 45, 49 |
-| Scan | eight top chains, balanced | 1,738 to 1,742 flops (0.2% apart), shifted through the routed netlists | run 43, `make check-scan` |
+| Static IR drop | 0.5% per partition, 1.5% top | port 0.38% on VDD, 0.33% on VSS; switch 0.39% on VDD, 0.45% on VSS; top 0.47% on VDD, 0.39% on VSS | sign-off of runs 53 and 55 |
+| Scan | eight top chains, balanced | 1,741 to 1,742 flops, shifted through the routed netlists | run 55, `make check-scan` |
 | Cells | about 112,000 placed | port 11,115 (x4), switch 11,681 and top 17,846 of its own with taps (14,033 standard cells) | runs 34, 26, 49 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | CI |
-| Power | | port 60.3 mW, switch 9.86 mW on the workload run | sign-off runs 46, 45 |
+| Power | | port 60.3 mW, switch 9.86 mW, the whole block 262.4 mW on the workload run (TT) | sign-off of runs 53 and 55 |
 | Mutants | 26 of 30, 14 of 20 | port 28 of 30 and 20 of 20, switch 29 of 30 and 20 of 20, top 29 of 30 (the survivors are caught by the white-box bench) | sign-off runs 46, 45; top: CI on `fbe8fd7` |
 
 ## What is closed and what is open
 
 Closed in this landing:
 
-- The port runs a second ECO round (`ECO_ROUNDS_rbr_port`): side run 50
-  passes every sign-off check of the port, and its pending row is removed.
-- The top's slew: no pin over the limit in run 49 (the slew mend at the
-  route's middle); its pending row is removed.
-- Design review DR-19, DR-20 and DR-22 are recorded as fixed with the runs
-  that show it, DR-23 as not needed (the port meets its 180 ps ring-output
-  share, +8.9 ps in sign-off run 46), DR-25 as partly fixed.
-- `make signoff` also runs the four-state reset and the floorplan checks
-  of every level (`make check-floorplan`). The cell-kinds report knows the
-  slew mend's buffers.
-- The cause of the ECO's optimism on the top is found: reconnected pins of
-  extracted nets read no wire (runs/eighth-pass).
+- Top setup and hold: +10.0 ps and +8.2 ps at sign-off of run 55 (run 49:
+  −16.5 ps), with reads taking one wait state and the later ECO rounds
+  repairing only by sizes and threshold voltages. The pending row is
+  removed.
+- Flat timing passes in both modes at SS and FF, with every boundary
+  budget met (runs 53 and 55); its pending row is removed.
+- The partitions rebuilt from an empty folder: the port passes sign-off
+  (SIGNOFF PASS), the switch is open only on its die-area goal.
+- The AHB-Lite response after power-up is stated in the interface
+  specification (from the third edge), and the bench checks it from there.
 
 Open, and listed in `signoff/pending` where a check judges them:
 
-- Top: setup −16.5 ps at SS (run 49) and port skew 52.5 ps against 47.05
-  ps. The ECO's stale wiring on reconnected pins, and the top's global
-  route, which reads less congestion than the detailed route meets, are the
-  causes to work on.
-- Flat timing: func setup −24.9 ps, func hold −12.0 ps and shift hold
-  −5.1 ps (run 49), and the `pass_clear` and switch `xin_*` budgets.
-- The main build's top ECO stage failed after saving its result (see
-  Status); it reruns with the next `make`.
+- Top: port skew (124.5 ps on the east configuration copy) and two pins
+  over the slew limit in run 55, both traced and fixed in the flow; run 56
+  is built on the fix and has no sign-off yet. `levels` needs the
+  partitions' sign-off runs again on this RTL, and `record` the new
+  figures.
 - Top: the two items that the sign-off command cannot judge, with own
   checks standing in: `port_buffers` (still failing on signoff 1.6d, tried
-  again on run 49) and the M4.W.3 markers on the SRAM abstracts' pins (502
-  in run 49, all on the SRAMs).
+  again on run 55) and the M4.W.3 markers on the SRAM abstracts' pins (634
+  in run 55, all on the SRAMs, `make check-sram-markers` passes).
 - Switch: its die area (2,914.8 um2) and starting utilization (37.8%).
-- Release 1.0: `make signoff` from an empty build folder, then `signoff run
-  --release` for each level and the tag. The build from empty of
-  `7ea4dfe` has begun with the port; at this machine's speed it spans two
-  sessions.
+- Release 1.0: one `make signoff` from an empty folder on the final commit,
+  then `signoff run --release` for each level and the tag.
+- The write path into the counters (from the registered write data) is
+  the top's worst path, +10.0 ps after the ECO.
 - The SRAMs' pin-edge rows are 8 um against 15 um. The strip is 1.95:1
   against about 6:1. Design review DR-21 (the top's M6 straps in the
   station channels) is not acted on, and DR-25 is open for chains 1 and 3.
