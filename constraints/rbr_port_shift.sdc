@@ -74,6 +74,11 @@ set_budget input 85 [get_ports {strap_ring_id* strap_side}]
 set_budget input 4500 [get_ports role_global]
 
 # budget the scan ports
-set_budget input 180 [get_ports scan_en]
+# The scan enable comes through the top's own tree after the top's 4 ns at
+# its pin: in the flat timing of run 58 it reached the partitions' scan_en pins up
+# to 5.8 ns after the clock at SS. It therefore takes 6.5 ns here, not the
+# 4.5 ns of the other ports.
+set_input_delay {*}$outside -max 6500 [get_ports scan_en]
+set_input_delay {*}$outside -min 180 [get_ports scan_en]
 set_budget input 25 [get_ports scan_in*]
 set_budget output -75 [get_ports scan_out*]

@@ -96,9 +96,113 @@ proc mend_hold {rounds} {
   }
 }
 
+# Give the scan enable a port buffer where the placement left the port net
+# on its loads. The sign-off command's electrical check wants every switching
+# input to meet one buffer at its pin, and the shift mode times scan_en; the
+# placement of run 57's partitions, made before place.tcl freed scan_en ahead
+# of buffer_ports, left the switch's port net on 1,420 scan-enable pins' tree.
+# Where the port already meets a single buffer this does nothing.
+proc buffer_scan_enable_port {cell} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm scan_en]
+  if {$bterm eq "NULL"} {
+    error "the design has no scan_en port"
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^(BUFx|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    log_step "scan_en meets its port buffer [[[lindex $iterms 0] getInst] getName]"
+    return
+  }
+  # Put the buffer at the load nearest to the pin; the ECO legalizes it
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $x $y]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set loads [llength $iterms]
+  lassign $nearest distance x y
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name scan_en_port_buffer -net_name scan_en_port_net
+  # The resizer may give the port the new net, so look the port's net up again
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    error "scan_en still meets [llength $iterms] pins after its port buffer went in"
+  }
+  log_step "scan_en met $loads pins: put [[[lindex $iterms 0] getInst] getName] ($cell) on the port"
+}
+
+# Meet hold on the scan enable's tree in the shift mode. The functional SDC
+# holds scan_en at 0, so no repair sees its paths; the shift SDC times them
+# from the same minimum input delay (0 ps from the mean clock arrival) and
+# the same clock. With the case analysis lifted and setup from scan_en set
+# aside in this session only (the shift mode's 10 ns period, not the
+# functional 941 ps, sets its setup), delay cells go in at the tree's root,
+# behind the port buffer, until hold from scan_en keeps margin_ps at the slow
+# and the fast corner. The root is where the tree starts, so every branch
+# gets the same delay: on run 58's top, the misses (-39.5 ps at SS, -30.2 ps
+# at FF in sign-off) were the top's own registers nearest the root, and its
+# far branches had 3.2 ns of setup slack in the shift mode.
+proc delay_scan_enable {margin_ps max_cells} {
+  set block [ord::get_db_block]
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set_false_path -setup -from $port
+  set added 0
+  while {1} {
+    set slacks {}
+    foreach scene {slow fast} {
+      set paths [find_timing_paths -path_delay min -from $port -scenes $scene -group_path_count 1]
+      if {[llength $paths] == 0} {
+        error "scan_en: no hold path at the $scene corner"
+      }
+      lappend slacks [get_property [lindex $paths 0] slack]
+    }
+    set slack [tcl::mathfunc::min {*}$slacks]
+    log_step [format "scan_en hold in the shift mode: %.1f ps at SS, %.1f ps at FF, %d delay cells at the root" \
+      {*}$slacks $added]
+    if {$slack >= $margin_ps} break
+    if {$added == $max_cells} {
+      error [format "scan_en hold still %.1f ps after %d delay cells at the root" $slack $added]
+    }
+    set iterms [[[$block findBTerm scan_en] getNet] getITerms]
+    if {[llength $iterms] != 1} {
+      error "scan_en has no port buffer to delay behind"
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    set root ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set root [$iterm getNet]
+      }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$buffer getLocation] x y
+    # The first cell drives the root's loads, the later ones one pin each
+    set cell [expr {$added == 0 ? "BUFx4f_ASAP7_75t_R" : "HB4xp67_ASAP7_75t_R"}]
+    insert_buffer -buffer_cell $cell -net [get_nets [$root getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name scan_en_delay_$added -net_name scan_en_delay_net_$added
+    incr added
+  }
+  unset_path_exceptions -setup -from $port
+  set_case_analysis 0 $port
+  return $added
+}
+
 remove_fillers
 set before [cell_signatures]
 global_route -start_incremental
+
+buffer_scan_enable_port BUFx4f_ASAP7_75t_R
 
 # Repair slew and load first, then setup at the slow corner and hold at the
 # fast one. The margins cover the change from this extraction to that of the
@@ -130,6 +234,7 @@ repair_timing -hold -hold_margin 8 -setup_margin $hold_setup_margin -max_utiliza
 set final_margin [expr {[info exists eco_final_setup_margin] ? $eco_final_setup_margin : 0}]
 repair_timing -setup -setup_margin $final_margin -max_utilization 90 {*}$setup_moves
 mend_hold 3
+delay_scan_enable 15 6
 cap_slvt_share $slvt_share
 
 # Legalize the new and resized cells with every other cell held in place

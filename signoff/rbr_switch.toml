@@ -96,7 +96,7 @@ modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Every port in scan shift at 100 MHz: the top's 4 ns at its pins and 0.5 ns of its own
+# Every port in scan shift at 100 MHz: the top's 4 ns at its pins and 0.5 ns of its own; scan_en 2.5 ns of the top's tree
 [[timing.port]]
 name = ["req_eject", "req_pref_ccw", "req_class", "req_reserved"]
 modes = ["shift"]
@@ -140,7 +140,7 @@ input_ns = [0.070, 4.5]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.090, 4.5]
+input_ns = [0.090, 6.5]
 
 [[timing.port]]
 name = ["scan_in"]
