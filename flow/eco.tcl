@@ -204,6 +204,14 @@ global_route -start_incremental
 
 buffer_scan_enable_port BUFx4f_ASAP7_75t_R
 
+# Split the nets that break the slew limit on the extracted wiring, where
+# the level has a mend for them, before any repair: repair_design estimates
+# the nets that it visits from the placement, and the slew mend after it
+# (run 58's rounds 2 to 4) no longer saw net5718 at 0.3955 ns.
+if {[info procs mend_long_wire_slew] ne ""} {
+  mend_long_wire_slew
+}
+
 # Repair slew and load first, then setup at the slow corner and hold at the
 # fast one. The margins cover the change from this extraction to that of the
 # routes laid again below, which moved slack by up to 7 ps on a block of

@@ -781,7 +781,36 @@ proc mend_long_wire_slew {{dry_run 0}} {
     if {$db_net eq "NULL" || [$db_net getWire] eq "NULL"} continue
     set terms [concat [$db_net getITerms] [$db_net getBTerms]]
     if {[llength $terms] != 2} {
-      log_step "slew mend: $name has [llength $terms] pins, left to repair_design"
+      # A net with several loads gets the buffer at the middle of its loads,
+      # which then drives them all, so that the driver sees one pin at the
+      # end of the long wire. In run 58, net5718 (max_length5726, 180.6 um
+      # routed to five loads 53 um away) was 0.3955 ns at SS at sign-off,
+      # and no round repaired it: repair_design stopped with RSZ-0074, and
+      # the slew mend then took only two-pin nets.
+      set sinks {}
+      foreach iterm [$db_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend sinks [lrange [$iterm getAvgXY] 1 2]
+        }
+      }
+      if {[llength $sinks] == 0 || [llength [$db_net getBTerms]] > 0} {
+        log_step "slew mend: $name has [llength $terms] pins and no sink group, left to repair_design"
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach sink $sinks {
+        set x [expr {$x + [lindex $sink 0]}]
+        set y [expr {$y + [lindex $sink 1]}]
+      }
+      set location [list [expr {$x / [llength $sinks] / $dbu}] [expr {$y / [llength $sinks] / $dbu}]]
+      if {!$dry_run} {
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net -location $location \
+          -buffer_name slew_mend_$count -net_name slew_mend_net_$count
+      }
+      log_step [format "slew mend: %s, %d loads, buffer at their middle (%.2f, %.2f)" $name \
+        [llength $sinks] {*}$location]
+      incr count
       continue
     }
     set ends {}
