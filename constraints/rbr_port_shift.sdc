@@ -75,9 +75,9 @@ set_budget input 4500 [get_ports role_global]
 
 # budget the scan ports
 # The scan enable comes through the top's own tree after the top's 4 ns at
-# its pin: in the flat timing of run 58 it reached the partitions' scan_en pins up
-# to 5.8 ns after the clock at SS. It therefore takes 6.5 ns here, not the
-# 4.5 ns of the other ports.
+# its pin: in the flat timing of run 60 it reached the partitions' scan_en pins
+# up to 5,645 ps after the mean clock arrival at SS (u_port_lcw). It therefore
+# takes 6.5 ns here, not the 4.5 ns of the other ports.
 set_input_delay {*}$outside -max 6500 [get_ports scan_en]
 set_input_delay {*}$outside -min 180 [get_ports scan_en]
 set_budget input 25 [get_ports scan_in*]

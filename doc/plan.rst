@@ -991,6 +991,12 @@ the top had no time for its own wire from a pin to a partition, and the
 first flat timing of the placed netlists overran the ``ring_out``, ``ring_in``
 and ``scan_in`` budgets by 2 to 82 ps in the shift mode.
 
+``scan_en`` is the exception: its input budget at the partitions is 6.5 ns,
+since it reaches them through the top's own scan-enable tree after the top's
+4 ns at its pin (at most 5,644.6 ps after the mean clock arrival at SS in the
+flat timing of run 61). The partitions' own trees then have 3.5 ns less the
+setup time, and met them with more than 2.1 ns to spare (sign-off of run 59).
+
 Each minimum input and output delay keeps the hold window that the routed top
 leaves at the pin. For an input, the fastest arrival is the earliest arrival
 at the first cell inside the pin at the fast corner, with the 5% early
