@@ -40,8 +40,8 @@ RULES = [
     ("gates", None, r"^ICGx", {"CORE"}),
     ("flops", None, r"^(SDF|DFF)", {"CORE"}),
     ("tree", r"^(clkbuf_.+|clkload\d+|delaybuf_\d+_.+)$", BUFFER_MASTER, {"CORE"}),
-    ("hold", r"^hold(_mend_)?\d+$", BUFFER_MASTER, {"CORE"}),
-    ("repair", r"^(input|output|place|wire|split|rebuffer|load_slew|max_length|clone|config_east_buffer_|slew_mend_)\d*$",
+    ("hold", r"^(hold(_mend_)?|scan_en_delay_)\d+$", BUFFER_MASTER, {"CORE"}),
+    ("repair", r"^(input|output|place|wire|split|rebuffer|load_slew|max_length|clone|config_east_buffer_|slew_mend_|scan_en_port_buffer)\d*$",
      BUFFER_MASTER, {"CORE"}),
     ("logic", r"^(_\d+_|.+\.cell_\d+|tie_\d+|clone\d+)$", r"_ASAP7_75t_(SL|L|R)$", {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}),
 ]
