@@ -9,10 +9,13 @@ flits on the four ring directions, a transfer switch moves flits between the
 rings, and the top level holds the eject stations, the injection-guarantee
 registers and an AHB-Lite register block.
 
-Nothing in the block is signed off yet. The partitions were last laid out
-in run 57 and the top on them in run 58, which has no sign-off yet. Where a
-figure in this guide comes from an earlier layout, the text names its run,
-and where the current layout has not been measured, it says that instead. Run numbers are those of the project's runs
+The ring port is signed off; the switch is open on its die-area goal, and
+the top on two items that the sign-off command cannot judge on this design
+(see `Open misses`_). The partitions were laid out in run 57 and carried
+forward by one ECO round in run 59, and the top in run 58 with two such
+rounds in runs 60 and 61. Where a figure in this guide comes from an earlier
+layout, the text names its run, and where the current layout has not been
+measured, it says that instead. Run numbers are those of the project's runs
 table.
 
 Placing the block
@@ -710,7 +713,8 @@ registers shift with the rest.
 Each chain runs through partition chains (the port's two of 1,381 and 1,034
 flops and the switch's two of 708, run 57) and flops of the top, and ends in
 top flops beside its ``scan_out`` pin. The lengths below come from the
-routed top of run 58 (``build/whitney_rbr/reports/scan_chains.rpt``).
+routed top of run 58 (``build/whitney_rbr/reports/scan_chains.rpt``); the
+ECO rounds of runs 60 and 61 left the chains as they were.
 
 .. list-table::
    :header-rows: 1
@@ -771,26 +775,26 @@ routed top of run 58 (``build/whitney_rbr/reports/scan_chains.rpt``).
      - inverted
 
 An odd chain inverts, as ``SDFH`` has only ``QN``. The scan shift check
-(``make check-scan``) has not run on the chains of run 58. It passed on the
-routed top of run 55, whose chains held 1,741 and 1,742 flops as well.
+(``make check-scan``) shifted all eight chains through the routed netlists
+of runs 60 and 61, whose chains are those of run 58, and passed.
 
 To test through the chains:
 
 1. Set ``scan_en`` to 1. It is held at 0 in functional operation.
 2. Clock ``clk`` with a period of 10 ns or more, and shift for as many
-   cycles as the longest chain has flops, 1,742 in run 58. A bit driven on
+   cycles as the longest chain has flops, 1,742. A bit driven on
    ``scan_in[i]`` appears on ``scan_out[i]`` as many cycles later as chain
    *i* has flops, inverted where the table says so.
-3. Set ``scan_en`` to 0 for the capture edges, at least 2.4 ns before the
-   first capture edge at ``clk``, and back to 1 at least 2.4 ns before the
+3. Set ``scan_en`` to 0 for the capture edges, at least 2.6 ns before the
+   first capture edge at ``clk``, and back to 1 at least 2.6 ns before the
    next shift edge. The capture edges are functional edges and are timed in
-   the functional mode at 941 ps. The 2.4 ns are the scan enable's longest
-   insertion (2.64 ns at SS, to the output flit registers of ``u_port_lcw``)
-   less their clock arrival, from flat timing of run 58 after its second ECO
-   round (2,402.9 ps). The tree's shortest paths, to top registers, miss
-   hold by 31.3 ps at FF against a change at the clock edge (see `Open
-   misses`_), so until that is mended ``scan_en`` must not change within
-   0.22 ns after an edge of ``clk``.
+   the functional mode at 941 ps. The 2.6 ns are the scan enable's longest
+   insertion (2,836.6 ps at SS, to the output flit registers of
+   ``u_port_lcw``) less their clock arrival, from flat timing of run 61
+   (2,585.0 ps). Like every input, ``scan_en`` must not change within
+   0.16 ns after an edge of ``clk`` at the pins: its tree meets hold by
+   30.0 ps at FF against a change 188.3 ps after the edge (flat timing of
+   run 61), and the shift mode of every level times that tree.
 4. Shift the captured state out while you shift the next load in.
 5. Before functional traffic, apply the power-up sequence of ``rst_n`` and
    ``por_n`` again. The pass path has no reset, and only ``por_n`` clears its
@@ -922,11 +926,11 @@ and IR drop have to be run again.
 Open misses
 -----------
 
-Nothing is signed off. The table lists the checks that the sign-off command
-leaves open, under their row keys in the pending list, and the open items of
-the project's status without a key. A key whose reason starts with "tool:"
-is an item that the command cannot judge on this design, and the own check
-named there stands in for it.
+The ring port is signed off. The table lists the checks that the sign-off
+command leaves open, under their row keys in the pending list, and the open
+items of the project's status without a key. A key whose reason starts with
+"tool:" is an item that the command cannot judge on this design, and the own
+check named there stands in for it.
 
 .. list-table::
    :header-rows: 1
@@ -935,24 +939,18 @@ named there stands in for it.
      - Level
      - What is open
      - Run
-   * - ``whitney_rbr:electrical:slew/*``
-     - ``whitney_rbr``
-     - Two pins at 0.374 ns against 0.32 ns on one scan-enable net in the
-       channel between the east ports. Fixed in the flow, and run 58 is
-       built on the fix but not yet signed off.
-     - 55
    * - ``whitney_rbr:electrical:port_buffers``
      - ``whitney_rbr``
      - tool: the 1,710 ring ports wired straight to a partition pin meet the
        partition's own port buffer, which the command does not see.
        ``make check-feedthrough`` passes.
-     - 43, 49, 55
+     - 60, 61
    * - ``whitney_rbr:drc:rule/M4.W.3``
      - ``whitney_rbr``
-     - tool: 634 markers, all on the SRAM abstracts' 0.096 um M4 supply
+     - tool: 502 markers, all on the SRAM abstracts' 0.096 um M4 supply
        pins, which the DRC draws in place of the SRAMs' layout.
        ``make check-sram-markers`` passes.
-     - 43, 49, 55
+     - 60, 61
    * - ``rbr_switch:goals:die_area_um2``
      - ``rbr_switch``
      - 2,915 um2 against 2,350 um2. The crossbar does not route globally at
@@ -974,36 +972,17 @@ named there stands in for it.
      - The SRAMs' pin-edge channels are 8 um against the 15 um that the
        floorplan check asks for.
      -
-   * - ``rbr_port:routing:opens``, ``rbr_port:lvs:opens``,
-       ``rbr_port:parasitics:*``
-     - ``rbr_port``
-     - The port pin of ``clk`` is off its net's wire: the first ECO round
-       rerouted the net without it and reported no violation. The flow now
-       checks every port net against its pin, not yet laid out.
-     - 57
-   * - ``rbr_port:electrical:port_buffers``,
-       ``rbr_switch:electrical:port_buffers``
-     - ``rbr_port``, ``rbr_switch``
-     - ``scan_en`` has no port buffer, which the item wants now that the
-       shift mode times it. Fixed in the flow, not yet laid out.
-     - 57
-   * -
-     - ``whitney_rbr``
-     - The scan enable's tree misses hold in the shift mode by 31.3 ps at FF
-       on 38 top registers (flat timing after run 58's second ECO round),
-       and reaches the ports' ``scan_en`` pins about 1 ns after their 4.5 ns
-       budget, which setup still meets by 3.2 ns. No flow stage repairs
-       hold on ``scan_en`` yet.
-     - 58
-   * -
-     - ``whitney_rbr``
-     - Run 58 reached GDS but is not signed off.
-     - 58
    * - DR-21
      - ``whitney_rbr``
      - The top's M6 straps in the station channels, not yet acted on
        (Design review, DR-21).
      -
+   * -
+     - all
+     - The layout is that of runs 57 and 58 carried forward by ECO rounds
+       (runs 59 to 61). A layout made anew from the committed flow, as
+       ``make`` would build it, has not been run.
+     - 59, 60, 61
    * -
      - all
      - The white-box bench's checks are not run by the sign-off command.

@@ -671,3 +671,47 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 
      - tenth pass
+   * - 59
+     - ``rbr_port``
+     - one carry ECO round on run 57 (``c260e62``): ``scan_en`` port buffer, ``clk`` joined to its port pin; SIGNOFF PASS
+     - +7.8 (sign-off)
+     - 0.0
+     - +5.2 at FF (sign-off)
+     - 
+     - 0
+     - 
+     - 4,695.6 die, 60.25 mW
+     - eleventh pass
+   * - 59
+     - ``rbr_switch``
+     - one carry ECO round on run 57 (``c260e62``): ``scan_en`` port buffer; SIGNOFF OPEN on the die-area goal
+     - +10.2 (sign-off)
+     - 0.0
+     - +13.4 at FF (sign-off)
+     - 
+     - 0
+     - 
+     - 2,914.8 die, 9.84 mW
+     - eleventh pass
+   * - 60
+     - ``whitney_rbr``
+     - one carry ECO round on run 58 with run 59's views (``c260e62``): two delay cells at the scan enable's root; sign-off open on slew (``net5718``) and the two ``tool:`` rows, ``levels`` failed on the partitions' first reports
+     - +18.3 (sign-off)
+     - 0.0
+     - +8.0 at FF (sign-off)
+     - 
+     - 0
+     - 
+     - 36,995 die, 262.1 mW
+     - eleventh pass
+   * - 61
+     - ``whitney_rbr``
+     - one more carry ECO round on run 60 (``297f4ef``): slew mend of ``net5718``; SIGNOFF OPEN on the two ``tool:`` rows and ``levels`` (the switch)
+     - +18.3 (sign-off)
+     - 0.0
+     - +7.9 at FF (sign-off)
+     - 
+     - 0
+     - 
+     - 36,995 die, 262.1 mW
+     - eleventh pass

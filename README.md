@@ -13,112 +13,107 @@ counters.
 
 ![Routed top](doc/images/whitney_rbr_routed.png)
 
-The routed top of run 58 (268.5 x 137.8 um, partitions shown as their
-abstracts, image from `flow/image.tcl` by `make gds-whitney_rbr`). The
-routed port and switch of run 57 are in doc/images/rbr_port_routed.png and
-doc/images/rbr_switch_routed.png.
+The routed top of run 61 (268.5 x 137.8 um, partitions shown as their
+abstracts, image from `flow/image.tcl`). The routed port and switch of run
+59 are in doc/images/rbr_port_routed.png and doc/images/rbr_switch_routed.png.
 
 ## Status
 
-Tenth pass. **The design is not signed off.** The machine started without
-a build folder, so the partitions were laid out anew from `8f20636` in an
-empty folder outside the checkout (run 57), and the top on them (run 58).
-Run 58 reached GDS shortly before this landing and has no sign-off, so
-the top's sign-off figures below are still those of run 55
-(`0a89749`, on the partitions of run 53). See `runs/tenth-pass.rst`,
-`runs/runs.rst` and `runs/signoff.csv`.
+Eleventh pass, figures from commit `297f4ef` (flow) with the sign-off
+configuration and pending list of the landing commit. **The ring port is
+signed off (SIGNOFF PASS). The switch is OPEN on its die-area goal alone,
+and the top is OPEN on two `tool:` items with own checks standing in; so
+the design as a whole is not signed off.** The layout is that of runs 57
+(partitions) and 58 (top) of the tenth pass, carried forward by one more
+ECO round of the current flow on each level (`flow/carry.mk`, outside the
+flow and CI): run 59 on the partitions and runs 60 and 61 on the top. See
+`runs/eleventh-pass.rst`, `runs/runs.rst` and `runs/signoff.csv`.
 
-- Ring port (run 57, signoff 1.6d): SIGNOFF FAIL, 24 checks passed. Setup
-  +6.2 ps at SS, hold +7.9 ps at FF, 60.3 mW. It fails `routing`, `lvs` and
-  `parasitics` on one open, the port pin of `clk`, which the first ECO
-  round's detailed route left off the net without a violation, and
-  `electrical` on `scan_en`, which has no port buffer. Both are fixed in
-  the flow (`ccb5855`, `15a14df`) and not yet laid out.
-- Transfer switch (run 57): SIGNOFF FAIL, 25 checks passed. Setup +4.8 ps,
-  hold +13.4 ps. It fails only `electrical` on the same `scan_en` port
-  buffer, and its die-area goal stays open.
-- `record` of both partitions failed on the figures that the timed scan
-  enable moved (timed endpoints, exceptions). `signoff run --record` then
-  wrote run 57's figures to `runs/signoff.csv`.
-- Top, run 58 on run 57 (not signed off): setup −43.8 ps before the ECO on
-  the counter write path, +1.1 ps after the first ECO round, +6.7 ps
-  after the second, and +18.1 ps (hold +8.0 ps) in the final report after
-  the third. Flat timing after the second round:
-  func setup +6.7 ps, func hold +8.0 ps, shift hold −31.3 ps on 38 top
-  registers' scan-enable pins.
-- Top, run 58, partial sign-off (`--only slack,clocks`): func setup
-  +18.1 ps, hold +8.0 ps; shift hold −39.5 ps at SS on the scan enable;
-  port skew met, so its pending row is removed. The other checks have not
-  run on run 58.
-- Top, run 55 (sign-off): SIGNOFF FAIL with 22 checks passed; setup
-  +10.0 ps, hold +8.2 ps; port skew 124.5 ps and two slew pins, both fixed
-  in the flow that run 58 used.
-- The injection-guarantee request and the reserved mark now hold once set
-  (interface specification, Transfer rules, rules 5, 6 and 8), with a
-  bench test for each that fails on the previous RTL.
-- The shift mode of every level now times `scan_en`. Its tree settles
-  2.4 ns before the capture edge at SS, which the integration guide's test
-  procedure now gives, and misses hold at the top (above).
-- The SRAM's setup and hold requirements take the same 10% derate as its
-  delays. The M4.W.3 stand-in now passes a marker only on an SRAM's own
-  VDD or VSS pin shapes.
-- CI: `.ci/run` passed on `77b6693` (17 min 22 s) and `2c939f0`
-  (16 min 7 s), clean clones with an empty HOME.
+- Ring port (run 59, signoff 1.6d): **SIGNOFF PASS**, 29 checks passed.
+  Setup +7.8 ps at SS, hold +5.2 ps at FF, 60.25 mW, IR drop 0.38%. The
+  carry round put the `scan_en` port buffer in and found `clk` off its port
+  pin again after its first detailed route; the new pin check routed it
+  again and the open is gone.
+- Transfer switch (run 59): SIGNOFF OPEN, 27 checks passed, open only on
+  the die-area goal (2,914.8 um2 against 2,350). Setup +10.2 ps, hold
+  +13.4 ps, 9.84 mW, IR drop 0.45%.
+- Top (run 61 on run 59): SIGNOFF OPEN, 27 checks passed, open on the
+  two `tool:` rows (`drc` M4.W.3, `electrical` `port_buffers`) and on
+  `levels` (the switch is OPEN); `record` passed. Setup +18.3 ps at SS, hold
+  +7.9 ps at FF, 262.1 mW, IR drop 0.47% on VDD, 0.39% on VSS.
+- The scan enable meets hold in the shift mode: two delay cells at its
+  tree's root took the top from −39.5 ps (SS) and −30.2 ps (FF) to a
+  shift-mode hold of +22.0 ps and +8.0 ps, neither on `scan_en` (sign-off
+  of run 60). Flat timing of run 61: `scan_en` meets hold by 30.0 ps at FF,
+  settles 2,585.0 ps before a capture edge at SS (longest insertion
+  2,836.6 ps), and reaches the partitions' pins at most 5,644.6 ps after
+  the clock, within their new 6.5 ns shift budget.
+- The top's slew misses are mended: `net5718` (0.3955 ns at SS in run 60,
+  five pins) got a buffer at the middle of its loads in run 61.
+- Flat timing of run 61: func setup +18.3 ps, func hold +7.9 ps, shift
+  hold +7.9 ps; `pass_clear` within its 350 ps budget (344.0 ps).
+- `make check-sram-markers`: all 502 M4.W.3 markers of the top's sign-off
+  DRC lie on SRAM supply pins, in run 60 and in run 61. `make check-scan`
+  passed on the netlists of runs 60 and 61, and `make check-feedthrough`
+  on both.
+- CI: `.ci/run` passed on `9261e90` (14 min 28 s), a clean clone with an
+  empty HOME.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup +6.2 ps at SS, hold +7.9 ps at FF; switch: setup +4.8 ps, hold +13.4 ps; top: setup +10.0 ps, hold +8.2 ps (run 55); flat: setup +6.7 ps, hold +8.0 ps (run 58, second ECO round) | sign-off of runs 57 and 55; flat timing on runs 57 and 58 |
-| Clock, shift | 10 ns | port and switch: pass with `scan_en` timed; flat hold −31.3 ps on the top's scan-enable pins | sign-off of run 57; flat timing on runs 57 and 58 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup +7.8 ps at SS, hold +5.2 ps at FF; switch: setup +10.2 ps, hold +13.4 ps; top: setup +18.3 ps, hold +7.9 ps; flat: setup +18.3 ps, hold +7.9 ps | sign-off of runs 59 and 61; flat timing of run 61 |
+| Clock, shift | 10 ns | every level meets setup and hold with `scan_en` timed; flat shift hold +7.9 ps, `scan_en` hold +30.0 ps | sign-off of runs 59 and 61; flat timing of run 61 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
 | Through latency | at most 4 cycles | 3 | bench `latency` |
 | Transfer latency | at most 13 cycles | 10 | bench `latency` |
 | Starting utilization | port 54%, switch 50% | port 54.1%; switch 37.8%, whose crossbar does not route globally at 50% | floorplan check, runs 23 and 24 |
-| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off of runs 57 and 55 |
+| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off of runs 59 and 61 |
 | Aspect ratio | about 6:1 | 1.95:1 | run 36 |
 | Plain channels | at most 12 um | station channels 10.032 um, middle channel 4.056 um, end margins 10.176 um | run 36 |
 | Layers | partitions M1–M6, top to M7, M8–M9 power | port and switch routed on M2–M6, top on M2–M7, M8 and M9 power straps of 2 um | sign-off runs 46, 45, 43 |
-| Static IR drop | 0.5% per partition, 1.5% top | port 0.38%; switch 0.45% (run 57); top 0.47% on VDD, 0.39% on VSS | sign-off of runs 57 and 55 |
-| Scan | eight top chains, balanced | 1,741 to 1,742 flops (run 58); shifted through the routed netlists of run 55 | `make check-scan` on run 55 |
+| Static IR drop | 0.5% per partition, 1.5% top | port 0.38%; switch 0.45%; top 0.47% on VDD, 0.39% on VSS | sign-off of runs 59 and 61 |
+| Scan | eight top chains, balanced | 1,741 to 1,742 flops, 13,932 in all; shifted through the routed netlists | `make check-scan` on run 61 |
 | Cells | about 112,000 placed | port 11,115 (x4), switch 11,681 and top 17,846 of its own with taps (14,033 standard cells) | runs 34, 26, 49 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | CI |
-| Power | | port 60.3 mW, switch 9.84 mW (run 57), the whole block 262.4 mW (run 55) on the workload run (TT) | sign-off of runs 57 and 55 |
+| Power | | port 60.25 mW, switch 9.84 mW (run 59), the whole block 262.1 mW (run 61) on the workload run (TT) | sign-off of runs 59 and 61 |
 | Mutants | 26 of 30, 14 of 20 | port 28 of 30 and 20 of 20, switch 29 of 30 and 20 of 20, top 29 of 30 (the survivors are caught by the white-box bench) | sign-off of run 57; top: CI on `fbe8fd7` |
 
 ## What is closed and what is open
 
 Closed in this landing:
 
-- `ig_req` holds once set until the count clears, and a held reservation
-  keeps its request's reserved mark when `OBS_THRESHOLD` is raised; bench
-  tests `guarantee` and `protocol` fail on the previous RTL and pass.
-- The scan enable is timed in the shift mode of every level and of flat
-  timing, which reports its insertion and settling time.
-- The SRAM's setup and hold requirements are derated by 10%.
-- The M4.W.3 stand-in matches markers against the SRAMs' supply pin shapes,
-  with a broken case on a signal pin.
-- The interface specification: `OBS_THRESHOLD` write timing, throttled
-  flits in swaps, and nine cases it left open.
-- `runs/signoff.csv` holds the partitions' figures of run 57, and the
-  integration guide's chain table the chains of run 58.
+- The `scan_en` port buffer of both partitions and the open port pin of
+  `clk` on the port: carried into the layout by run 59, so the port is
+  signed off and the switch fails nothing but its die-area goal.
+- Hold on the scan enable's tree in the shift mode: the ECO adds delay
+  cells at its root until it meets hold at SS and FF, and the partitions'
+  shift budget for `scan_en` now matches what the top's tree delivers.
+- The top's slew: the ECO's slew mend runs first, on the extracted wiring,
+  and splits nets with several loads too.
+- The M4.W.3 stand-in has run on the top's sign-off DRC (runs 60 and 61):
+  all 502 markers on SRAM supply pins.
+- `runs/signoff.csv` holds the figures of runs 59 (partitions) and 61
+  (top); the chain table is that of the routed top, and `make check-scan`
+  passed on it.
 
 Open, and listed in `signoff/pending` where a check judges them:
 
-- Port: the open port pin of `clk` (run 57) and, on both partitions, the
-  missing `scan_en` port buffer. The flow fixes are committed and need a
-  new layout of the partitions and then the top.
-- Top: run 58 (at GDS) needs its sign-off; the top's rows in `runs/signoff.csv` are
-  still those of run 55. The scan enable's tree misses hold at the top by
-  31.3 ps and no flow stage repairs hold on `scan_en` yet.
-- Top: port skew and slew of run 55 (fixed in the flow run 58 used), and
-  the two `tool:` items with own checks standing in: `port_buffers` and the
-  M4.W.3 markers, whose new stand-in has not yet run on a sign-off DRC.
-- The counter write path (`ahb_write_data` into the counters) is the top's
-  worst path, −43.8 ps before the ECO in run 58.
-- `pass_clear` of `u_port_gcw` and `u_port_lcw` uses 359.8 ps of its 350 ps
-  budget in flat timing after run 58's second ECO round (flat slack
-  +88.5 ps).
+- Top: the two `tool:` items with own checks standing in, `port_buffers`
+  (`make check-feedthrough`) and the M4.W.3 markers on the SRAM abstracts'
+  supply pins (`make check-sram-markers`). Tried again on runs 60 and 61
+  with signoff 1.6d: both still fail in the command.
 - Switch: its die area (2,914.8 um2) and starting utilization (37.8%).
+- The signed-off layout is not what `make` builds from this commit: `make`
+  lays every level out anew with the fixes in their own stages, which has
+  not been run. Runs 59 to 61 are runs 57 and 58 (built at `8f20636`)
+  with one carry round each at `c260e62` (partitions, top run 60) and
+  `297f4ef` (top run 61).
+- The counter write path (`ahb_write_data` into the counters) is the top's
+  worst path before its ECO (−43.8 ps in run 58).
+- The scan enable's tree is a chain of buffers that `repair_design` built
+  (2.8 ns of insertion at SS); it meets the 10 ns shift, but a tree would
+  settle sooner.
 - Release 1.0: one `make signoff` from an empty folder on the final commit,
   then `signoff run --release` for each level and the tag.
 - The SRAMs' pin-edge rows are 8 um against 15 um. The strip is 1.95:1
@@ -144,6 +139,7 @@ measure.
 | `make signoff` | `make gds`, then the sign-off command on every level and the own checks below (white-box bench, reset, floorplan, scan, targets, the two stand-ins, self-tests and flat timing) |
 | `make check-reset`, `check-floorplan`, `check-scan`, `check-targets`, `check-selftest` | Four-state reset simulation, the floorplan and scan targets of every placed level, scan shift through the top's chains, SLVT share and plain channels, and the checks on broken inputs |
 | `make check-feedthrough`, `check-sram-markers` | Stand-ins for two items the sign-off command cannot judge (`tool:` rows): a partition port buffer behind each top port wired straight to a partition pin, and every M4.W.3 marker of the port's and the top's sign-off runs on an SRAM's own VDD or VSS pin shapes, clear of its signal pins |
+| `make -f Makefile -f flow/carry.mk carry-LEVEL CARRY_ROUND=N` | One more ECO round of the current flow on a routed level, then its final views; outside the flow and CI, used to carry flow fixes into runs 57 and 58 (runs 59 to 61) |
 | `make flat-timing` | Flat timing of the three levels' netlists against the partition budgets |
 | `make clock-report` | Insertion delay and skew at the partition boundaries (`CLOCK_REPORT_ARGS=--placed-top` before the top is routed) |
 | `python3 tb/run_white_box.py` | The white-box bench: class-copy upsets and credit counts against the rules |
