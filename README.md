@@ -56,8 +56,8 @@ flow and CI): run 59 on the partitions and runs 60 and 61 on the top. See
   DRC lie on SRAM supply pins, in run 60 and in run 61. `make check-scan`
   passed on the netlists of runs 60 and 61, and `make check-feedthrough`
   on both.
-- CI: `.ci/run` passed on `9261e90` (14 min 28 s), a clean clone with an
-  empty HOME.
+- CI: `.ci/run` passed on `9261e90` (14 min 28 s) and on `b3a4993`
+  (15 min 46 s), clean clones with an empty HOME.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
