@@ -13,6 +13,7 @@ set design $::env(DESIGN_NAME)
 source $flow_dir/lib/platform.tcl
 source $flow_dir/lib/stage.tcl
 source $flow_dir/fill.tcl
+source $flow_dir/route_access.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set start_time [clock seconds]
 
@@ -255,7 +256,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -336,33 +339,62 @@ fill_rows
 check_placement -verbose
 global_connect
 
-# Route in detail. If a pin has lost its access points (DRT-1231), take the
-# wires off its cell and the cells beside it, and route again.
+# Give the named cells a free site on each side, as every legalization of
+# the flow does, with every other cell held in place, and take the wires off
+# their nets and their neighbours' nets so that the router lays them anew
+proc give_cells_room {insts} {
+  set block [ord::get_db_block]
+  remove_fillers
+  global_route -start_incremental
+  set names {}
+  foreach inst $insts {
+    dict set names [$inst getName] [$inst getLocation]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set moved 0
+  foreach inst $insts {
+    if {[$inst getLocation] ne [dict get $names [$inst getName]]} {
+      incr moved
+    }
+  }
+  fill_rows
+  global_route -end_incremental -allow_congestion
+  set taken [take_neighbour_wires_off $insts 2.0]
+  log_step "[llength $insts] cells given room, $moved of them moved: took the wires off $taken nets"
+}
+
+# Route in detail, catching the router's messages (run_caught). If a pin has
+# no access point (DRT-1231), give its cell room and route again.
 proc route_eco {attempts} {
-  global report_dir build_dir
+  global report_dir
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     log_step "detailed route, attempt $attempt"
-    if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    lassign [run_caught {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1}] \
+      failed message text
+    if {!$failed} {
       return
     }
     if {![string match *DRT-1231* $message] || $attempt == $attempts} {
       error $message
     }
-    set file [open $build_dir/eco.log]
-    set text [read $file]
-    close $file
-    set insts {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $pin, whose cell is not in the design"
-      }
-      lappend insts $inst
-    }
+    set insts [cells_without_access $text]
     if {[llength $insts] == 0} {
-      error "DRT-1231 without a pin in $build_dir/eco.log"
+      error "DRT-1231 without a pin in the router's messages"
     }
-    log_step "[llength $insts] pins without access: took the wires off [take_neighbour_wires_off $insts 2.0] nets"
+    give_cells_room $insts
   }
 }
 route_eco 3
