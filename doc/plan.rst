@@ -662,9 +662,11 @@ interface specification states. Each run is named by its ``+test`` argument.
      - Reset of the bridge alone in mid-traffic, and accesses in the first
        cycle after it (DR-3, DR-10).
    * - ``observer``
-     - Reservation after repeated denials and its release, no reservation
-       below the threshold, and the observer turned off and on at every
-       point of a watch (DR-6, DR-16).
+     - Ties of both ports of the other ring into each of the four queues:
+       the first after reset goes to the lower-numbered port, and the
+       winners alternate after it. Reservation after repeated denials and
+       its release, no reservation below the threshold, and the observer
+       turned off and on at every point of a watch (DR-6, DR-16).
    * - ``errors``
      - Single and double errors through every queue, class-3 flits and
        errors in the class bits (DR-8).

@@ -90,6 +90,22 @@ specification leaves that case open. Switch 1 keeps one crossbar output
 register clocked in every cycle, which changes the switch's output only in
 cycles without a write. The last two stand in ``signoff/pending``.
 
+The switch arbiter's round-robin pointer reset to ones
+-------------------------------------------------------
+
+With ``pointer <= '1`` in place of ``pointer <= '0`` in the reset of
+``rtl/rbr_switch_arbiter.sv``, the first tie into each queue after reset goes
+to the higher-numbered port of the other ring (gccw into a local queue, lccw
+into a global one), against the Grant rule of the interface specification.
+Every run passed on it at ``b919763``: the ``observer`` run's ties were the
+first grants into gcw and lcw after reset, but the bench checked only that
+the winners alternate. The run now checks the winner of the first tie into
+each of the four queues. ``signoff run signoff/whitney_rbr.toml --only
+design,bench -j 2`` on a scratch copy with the mutation failed (``observer``:
+"first tie into gcw after reset: lccw granted, not lcw") and passed on the
+unchanged RTL (bench check 78 s and 77 s, beside a flow run). No RTL file
+changed.
+
 Results
 -------
 

@@ -1697,8 +1697,10 @@ module whitney_rbr_tb;
     end
   endtask
 
-  // tie both ports of the other ring into one queue
-  task automatic round_robin_case(int dest, int ties);
+  // tie both ports of the other ring into one queue; with after_reset, the
+  // queue has had no grant since reset, so the first tie goes to the
+  // lower-numbered port (gcw into a local queue, lcw into a global one)
+  task automatic round_robin_case(int dest, int ties, bit after_reset);
     int first;
     int winner;
     int previous;
@@ -1723,9 +1725,12 @@ module whitney_rbr_tb;
       if (winner < 0 || winner == PORTS)
         fail($sformatf("tie %0d into %s: %s", i, port_name(dest), winner < 0 ? "nobody granted" : "both granted"));
       else if (winner == previous) fail($sformatf("tie %0d into %s: %s won twice in a row", i, port_name(dest), port_name(winner)));
+      else if (i == 0 && after_reset && winner != rivals[0])
+        fail($sformatf("first tie into %s after reset: %s granted, not %s", port_name(dest), port_name(winner), port_name(rivals[0])));
       previous = winner;
     end
-    progress($sformatf("%0d ties into %s alternated", ties, port_name(dest)));
+    progress($sformatf("%0d ties into %s alternated%s", ties, port_name(dest),
+                       after_reset ? $sformatf(", the first after reset to %s", port_name(rivals[0])) : ""));
   endtask
 
   // fill one queue and start a competitor
@@ -1754,9 +1759,11 @@ module whitney_rbr_tb;
     strict_direction = 1'b1;
     eject_log_on = 1'b1;
 
-    // alternate ties
-    round_robin_case(GCW, 6);
-    round_robin_case(LCW, 6);
+    // alternate ties, each the first grant into its queue since reset
+    round_robin_case(GCW, 6, 1'b1);
+    round_robin_case(LCW, 6, 1'b1);
+    round_robin_case(GCCW, 2, 1'b1);
+    round_robin_case(LCCW, 2, 1'b1);
     drain(400);
 
     // Deny a watched flit below the threshold, then turn the observer off before the
