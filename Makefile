@@ -116,6 +116,14 @@ cell-kinds:
 	    --report build/$$level/reports/cell_kinds.rpt || status=1; \
 	done; exit $$status
 
+# the ECO's reading of the router's DRT-1231 messages, on the placed port
+.PHONY: check-route-access
+ROUTE_ACCESS_DB ?= build/rbr_port/3_place.odb
+check-route-access:
+	@mkdir -p build/ci
+	ROUTE_ACCESS_DB=$(ROUTE_ACCESS_DB) $(OPENROAD) -no_init -no_splash -exit -threads 1 \
+	  -log build/ci/route_access.log tests/cases/route_access.tcl
+
 # the checks above on their bad inputs
 check-selftest:
 	@status=0; \

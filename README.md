@@ -132,7 +132,7 @@ measure.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: function checks with coverage and mutants, the four-state reset simulation, the port through placement with its sign-in checks, early constraint checks of every level, floorplan and scan checks |
+| `.ci/run` | The test command: function checks with coverage and mutants, the four-state reset simulation, the port through placement with its sign-in checks, the ECO's reading of pins without access points, early constraint checks of every level, floorplan and scan checks |
 | `signoff run signoff/whitney_rbr.toml --only lock,design,bench,coverage,mutants` | The function checks that CI runs first |
 | `make place` | Synthesis, floorplan and placement of every level, with the partition abstracts |
 | `make gds` | Every level through the clock tree, routing, extraction and GDS, the top on the routed partitions' views |
@@ -140,6 +140,7 @@ measure.
 | `make check-reset`, `check-floorplan`, `check-scan`, `check-targets`, `check-selftest` | Four-state reset simulation, the floorplan and scan targets of every placed level, scan shift through the top's chains, SLVT share and plain channels, and the checks on broken inputs |
 | `make check-feedthrough`, `check-sram-markers` | Stand-ins for two items the sign-off command cannot judge (`tool:` rows): a partition port buffer behind each top port wired straight to a partition pin, and every M4.W.3 marker of the port's and the top's sign-off runs on an SRAM's own VDD or VSS pin shapes, clear of its signal pins |
 | `make -f Makefile -f flow/carry.mk carry-LEVEL CARRY_ROUND=N` | One more ECO round of the current flow on a routed level, then its final views; outside the flow and CI, used to carry flow fixes into runs 57 and 58 (runs 59 to 61) |
+| `make check-route-access` | The ECO's reading of the router's DRT-1231 messages (pins without access points) on the placed port, with a bad message that names no cell; CI runs it |
 | `make flat-timing` | Flat timing of the three levels' netlists against the partition budgets |
 | `make clock-report` | Insertion delay and skew at the partition boundaries (`CLOCK_REPORT_ARGS=--placed-top` before the top is routed) |
 | `python3 tb/run_white_box.py` | The white-box bench: class-copy upsets and credit counts against the rules |
