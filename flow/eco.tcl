@@ -276,20 +276,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # Take off any wire still left on the nets of the added, resized and moved
 # cells. The incremental global route took all of them off itself on both
 # partitions.
-proc take_wires_off {inst} {
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-
 set block [ord::get_db_block]
 set changed_insts {}
 dict for {name signature} $after {
@@ -339,95 +325,29 @@ fill_rows
 check_placement -verbose
 global_connect
 
-# Give the named cells a free site on each side, as every legalization of
-# the flow does, with every other cell held in place, and take the wires off
-# their nets and their neighbours' nets so that the router lays them anew
-proc give_cells_room {insts} {
-  set block [ord::get_db_block]
-  remove_fillers
-  global_route -start_incremental
-  set names {}
-  foreach inst $insts {
-    dict set names [$inst getName] [$inst getLocation]
+# Route in detail in sessions of their own (flow/eco_route.tcl), on the
+# database saved here. A pin without an access point (DRT-1231) stops a
+# session; the next one takes the wires off the nets of every cell named so
+# far, and routes again from the same database with every other wire kept.
+# A second detailed_route in one session starts every net anew (run 62's
+# port: 7,842 violations in its first iteration, as in the first route) and
+# loses the timing that the repair met.
+write_db $build_dir/5_2_eco_placed.odb
+set no_access_file $build_dir/eco_no_access.txt
+file delete $no_access_file
+close [open $no_access_file w]
+set sessions 4
+for {set session 1} {1} {incr session} {
+  log_step "detailed route, session $session"
+  set failed [catch {exec [info nameofexecutable] -no_init -no_splash -exit -log $build_dir/eco_route_$session.log \
+    $flow_dir/eco_route.tcl >@ stdout 2>@ stderr} message options]
+  if {!$failed} break
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3} {
+    error "detailed route session $session failed: $message"
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set moved 0
-  foreach inst $insts {
-    if {[$inst getLocation] ne [dict get $names [$inst getName]]} {
-      incr moved
-    }
-  }
-  fill_rows
-  global_route -end_incremental -allow_congestion
-  set taken [take_neighbour_wires_off $insts 2.0]
-  log_step "[llength $insts] cells given room, $moved of them moved: took the wires off $taken nets"
-}
-
-# Route in detail, catching the router's messages (run_caught). If a pin has
-# no access point (DRT-1231), give its cell room and route again.
-proc route_eco {attempts} {
-  global report_dir
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    log_step "detailed route, attempt $attempt"
-    lassign [run_caught {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1}] \
-      failed message text
-    if {!$failed} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $attempt == $attempts} {
-      error $message
-    }
-    set insts [cells_without_access $text]
-    if {[llength $insts] == 0} {
-      error "DRT-1231 without a pin in the router's messages"
-    }
-    give_cells_room $insts
+  if {$session == $sessions} {
+    error "pins without access points after $sessions detailed route sessions"
   }
 }
-route_eco 3
-
-# Route again the nets that miss a port pin, and stop if any still does
-set open_nets [nets_off_their_ports]
-if {[llength $open_nets]} {
-  log_step "[llength $open_nets] nets miss a port pin ([lrange $open_nets 0 4]), routing them again"
-  foreach name $open_nets {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  route_eco 3
-  set open_nets [nets_off_their_ports]
-  if {[llength $open_nets]} {
-    error "[llength $open_nets] nets still miss a port pin: [lrange $open_nets 0 9]"
-  }
-}
-log_step "detailed route left [detailed_route_num_drvs] violations, every port's net on its pin"
-
-# Save, then extract and report. Extraction reorders the wires in the
-# database, and a database saved after it broke the technology rules in
-# about 11,000 places that the router had left clean.
-save_stage 5_3_eco
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-file delete $design.totCap
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco.spef
-}
-report_timing_summary 5_3_eco
-report_stage_cells 5_3_eco
 log_step "ECO took [expr {[clock seconds] - $start_time}] s"

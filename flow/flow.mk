@@ -200,7 +200,7 @@ $(BUILD_ROOT)/$(1)/5_route.odb: $(BUILD_ROOT)/$(1)/route.sum
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)/route.log flow/route.tcl
 
 $(BUILD_ROOT)/$(1)/eco.sum: FORCE $(BUILD_ROOT)/$(1)/5_route.odb $(call sdc_file,$(1)) \
-  $(wildcard flow/lib/*.tcl) flow/extract.tcl flow/eco.tcl flow/route_access.tcl flow/fill.tcl flow/$(1)/setup.tcl
+  $(wildcard flow/lib/*.tcl) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/route_access.tcl flow/fill.tcl flow/$(1)/setup.tcl
 	$$(call update_checksum,$(call route_threads,$(1))$(if $(ECO_ROUNDS_$(1)), rounds $(ECO_ROUNDS_$(1))))
 
 $(BUILD_ROOT)/$(1)/5_3_eco.odb: $(BUILD_ROOT)/$(1)/eco.sum

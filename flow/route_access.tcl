@@ -28,3 +28,18 @@ proc cells_without_access {text} {
   }
   return $insts
 }
+
+# Take the routed wires off the signal nets of a cell; returns their number
+proc take_wires_off {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
