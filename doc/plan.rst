@@ -430,11 +430,16 @@ the north ports on layers that the ports block, and the top overflowed by
 12,445. Setup and hold are repaired on the global routes, and the design is
 then routed globally again.
 
-After detailed routing, an ECO stage extracts the wiring, repairs slew, setup
-and hold at the slow and fast corners with every other cell held in place,
-takes every signal wire off and routes the design again along the updated
-guides. A detailed route that kept the old wires beside guides for every net
-started from some 200,000 violations.
+After detailed routing, an ECO stage extracts the wiring and repairs slew,
+setup and hold at the slow and fast corners. The cells that the repair adds
+or resizes are legalized with one site of padding on each side and every
+other cell held in place, and the wires come off their nets (on the top, off
+their neighbours' nets within 1 um too); every other wire stays. The
+detailed route runs in a session of its own on the saved database. Where the
+router stops on a pin without an access point (DRT-1231), the next session
+takes the wires off that cell's nets too and routes again from the same
+database, since a second route in one session lays every net anew and loses
+the timing that the repair met.
 The rows are filled with decap and filler cells before detailed routing, so
 the router keeps its wires clear of their metal. The SRAMs sit on the M4 track
 grid, because their pins lie 12 nm above a multiple of 48 nm; off that grid

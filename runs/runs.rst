@@ -715,3 +715,36 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 36,995 die, 262.1 mW
      - eleventh pass
+   * - 62
+     - ``rbr_port``
+     - ``make -j2 signoff`` from an empty folder (``2341c3f``); each ECO round stopped on DRT-1231 and routed every net again; sign-off fails setup
+     - −8.2 (sign-off)
+     - −13.9
+     - +7.5 at FF (sign-off)
+     - 
+     - 0 after each ECO round
+     - 10,984 placed
+     - 4,695.6 die, 60.31 mW
+     - twelfth pass
+   * - 62
+     - ``rbr_switch``
+     - ``make -j2 signoff`` from an empty folder (``2341c3f``); SIGNOFF OPEN on the die-area goal
+     - +8.5 (sign-off)
+     - 0.0
+     - +13.1 at FF (sign-off)
+     - 
+     - 0
+     - 10,966 placed
+     - 2,914.8 die, 9.81 mW
+     - twelfth pass
+   * - 63
+     - ``whitney_rbr``
+     - ``make -j2 signoff`` on run 62's partitions (``2341c3f``); stopped in its second ECO round, no sign-off
+     - +13.6 (ECO round 1)
+     - 0.0
+     - +3.4 at FF (ECO round 1)
+     - 
+     - 0 after ECO round 1
+     - 
+     - 
+     - twelfth pass

@@ -19,18 +19,18 @@ rbr_switch,bench_port_payload_gbps,272
 rbr_switch,bench_through_latency_cycles,3
 rbr_switch,bench_transfer_flits_per_cycle,4
 rbr_switch,bench_transfer_latency_cycles,10
-rbr_switch,cell_area_um2,1339.42
+rbr_switch,cell_area_um2,1318.09
 rbr_switch,core_area_um2,2768.86
 rbr_switch,die_area_um2,2914.83
 rbr_switch,excepted_endpoints,0
 rbr_switch,exceptions,1
-rbr_switch,hold_slack_ns,0.013423
+rbr_switch,hold_slack_ns,0.013107
 rbr_switch,period_ns,0.941
-rbr_switch,power_mw,9.84362
-rbr_switch,setup_slack_ns,0.010198
+rbr_switch,power_mw,9.81127
+rbr_switch,setup_slack_ns,0.008487
 rbr_switch,synth_cells,7722
 rbr_switch,timed_endpoints,9408
-rbr_switch,wire_length_um,139702
+rbr_switch,wire_length_um,138668
 whitney_rbr,bench_port_payload_gbps,272
 whitney_rbr,bench_through_latency_cycles,3
 whitney_rbr,bench_transfer_flits_per_cycle,4

@@ -15,105 +15,109 @@ counters.
 
 The routed top of run 61 (268.5 x 137.8 um, partitions shown as their
 abstracts, image from `flow/image.tcl`). The routed port and switch of run
-59 are in doc/images/rbr_port_routed.png and doc/images/rbr_switch_routed.png.
+62 are in doc/images/rbr_port_routed.png and doc/images/rbr_switch_routed.png.
 
 ## Status
 
-Eleventh pass, figures from commit `297f4ef` (flow) with the sign-off
-configuration and pending list of the landing commit. **The ring port is
-signed off (SIGNOFF PASS). The switch is OPEN on its die-area goal alone,
-and the top is OPEN on two `tool:` items with own checks standing in; so
-the design as a whole is not signed off.** The layout is that of runs 57
-(partitions) and 58 (top) of the tenth pass, carried forward by one more
-ECO round of the current flow on each level (`flow/carry.mk`, outside the
-flow and CI): run 59 on the partitions and runs 60 and 61 on the top. See
-`runs/eleventh-pass.rst`, `runs/runs.rst` and `runs/signoff.csv`.
+Twelfth pass, partition figures from run 62: `make -j2 signoff` from an
+empty build folder at commit `2341c3f`. **The design is not signed off.
+The port of run 62 misses setup by 8.2 ps at sign-off, the switch is OPEN
+on its die-area goal alone, and the top of the current flow (run 63) has
+not been signed off.** The last signed-off layouts, runs 59 (port SIGNOFF
+PASS) and 61 (top SIGNOFF OPEN on two `tool:` rows), are runs 57 and 58
+carried by ECO rounds outside the flow; `make` does not build them, and
+their figures below name their runs. See `runs/twelfth-pass.rst`,
+`runs/runs.rst` and `runs/signoff.csv` (the switch of run 62, the port of
+run 59 and the top of run 61).
 
-- Ring port (run 59, signoff 1.6d): **SIGNOFF PASS**, 29 checks passed.
-  Setup +7.8 ps at SS, hold +5.2 ps at FF, 60.25 mW, IR drop 0.38%. The
-  carry round put the `scan_en` port buffer in and found `clk` off its port
-  pin again after its first detailed route; the new pin check routed it
-  again and the open is gone.
-- Transfer switch (run 59): SIGNOFF OPEN, 27 checks passed, open only on
-  the die-area goal (2,914.8 um2 against 2,350). Setup +10.2 ps, hold
-  +13.4 ps, 9.84 mW, IR drop 0.45%.
-- Top (run 61 on run 59): SIGNOFF OPEN, 27 checks passed, open on the
-  two `tool:` rows (`drc` M4.W.3, `electrical` `port_buffers`) and on
-  `levels` (the switch is OPEN); `record` passed. Setup +18.3 ps at SS, hold
-  +7.9 ps at FF, 262.1 mW, IR drop 0.47% on VDD, 0.39% on VSS.
-- The scan enable meets hold in the shift mode: two delay cells at its
-  tree's root took the top from −39.5 ps (SS) and −30.2 ps (FF) to a
-  shift-mode hold of +22.0 ps and +8.0 ps, neither on `scan_en` (sign-off
-  of run 60). Flat timing of run 61: `scan_en` meets hold by 30.0 ps at FF,
-  settles 2,585.0 ps before a capture edge at SS (longest insertion
-  2,836.6 ps), and reaches the partitions' pins at most 5,644.6 ps after
-  the clock, within their new 6.5 ns shift budget.
-- The top's slew misses are mended: `net5718` (0.3955 ns at SS in run 60,
-  five pins) got a buffer at the middle of its loads in run 61.
-- Flat timing of run 61: func setup +18.3 ps, func hold +7.9 ps, shift
-  hold +7.9 ps; `pass_clear` within its 350 ps budget (344.0 ps).
-- `make check-sram-markers`: all 502 M4.W.3 markers of the top's sign-off
-  DRC lie on SRAM supply pins, in run 60 and in run 61. `make check-scan`
-  passed on the netlists of runs 60 and 61, and `make check-feedthrough`
-  on both.
-- CI: `.ci/run` passed on `9261e90` (14 min 28 s) and on `b3a4993`
-  (15 min 46 s), clean clones with an empty HOME.
+- `make signoff` of `b919763` stopped in the port's ECO: the router
+  stopped on a pin without an access point (DRT-1231), and the ECO looked
+  for the pin's name in its session's log file, which OpenROAD had not yet
+  written. The ECO now catches the router's messages as they are written
+  (`2341c3f`), and CI checks that reading (`make check-route-access`).
+- Ring port (run 62, signoff 1.6d): SIGNOFF FAIL on `slack` alone, 28
+  checks passed. **Setup −8.2 ps at SS** (`pass_clear` to
+  `ring_out_flit[58]`, 4 of 5,196 endpoints, TNS −13.9 ps), hold +7.5 ps at
+  FF, 60.31 mW, IR drop 0.38%, DRC and LVS clean. Each of its two ECO
+  rounds met DRT-1231 on an SE pin of an untouched scan register; the
+  second detailed route in the same session rerouted every net, and the
+  second round's route lost the setup that its repair had met.
+- The ECO of this landing routes in sessions of its own
+  (`flow/eco_route.tcl`): a session that meets DRT-1231 names the cells,
+  and the next takes only their nets' wires off and routes again from the
+  same database (`f08a60f`). As a probe on run 62's port round-2 input it
+  routed clean from 163 violations in 24 min at 8 threads (run 62: from
+  7,558 in 91 min), and the finished probe layout passed the port's
+  sign-off from a scratch folder: setup +6.3 ps, hold +8.9 ps. `make` has
+  not yet run it on every level.
+- Transfer switch (run 62): SIGNOFF OPEN, 27 checks passed, open only on
+  the die-area goal (2,914.8 um2 against 2,350). Setup +8.5 ps, hold
+  +13.1 ps, 9.81 mW, IR drop 0.44%; no DRT-1231 in its ECO.
+- Top (run 63, on run 62's partitions): no DRT-1231 in its first ECO
+  round (setup +13.6 ps, hold +3.4 ps); stopped in its second round to free
+  the machine, since it stands on a port that must be laid out again. Not
+  signed off.
+- Bench: the `observer` run now checks that the first tie into each queue
+  after reset goes to the lower-numbered port; with the switch arbiter's
+  round-robin pointer reset to ones it fails.
+- CI: `.ci/run` passed on `8d77a76` (10 min 34 s), a clean clone with an
+  empty HOME.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port: setup +7.8 ps at SS, hold +5.2 ps at FF; switch: setup +10.2 ps, hold +13.4 ps; top: setup +18.3 ps, hold +7.9 ps; flat: setup +18.3 ps, hold +7.9 ps | sign-off of runs 59 and 61; flat timing of run 61 |
-| Clock, shift | 10 ns | every level meets setup and hold with `scan_en` timed; flat shift hold +7.9 ps, `scan_en` hold +30.0 ps | sign-off of runs 59 and 61; flat timing of run 61 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | run 62 (`make`): port **setup −8.2 ps (miss)**, hold +7.5 ps; switch setup +8.5 ps, hold +13.1 ps. Runs 59 and 61 (carried, not built by `make`): port +7.8/+5.2 ps, switch +10.2/+13.4 ps, top +18.3/+7.9 ps, flat +18.3/+7.9 ps | sign-off of runs 62, 59 and 61; flat timing of run 61 |
+| Clock, shift | 10 ns | run 62: port +2,344/+7.5 ps, switch +2,546/+13.1 ps with `scan_en` timed; runs 59 and 61: every level met setup and hold, flat shift hold +7.9 ps, `scan_en` hold +30.0 ps | sign-off of runs 62, 59 and 61; flat timing of run 61 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
 | Through latency | at most 4 cycles | 3 | bench `latency` |
 | Transfer latency | at most 13 cycles | 10 | bench `latency` |
 | Starting utilization | port 54%, switch 50% | port 54.1%; switch 37.8%, whose crossbar does not route globally at 50% | floorplan check, runs 23 and 24 |
-| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off of runs 59 and 61 |
+| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off of runs 62 and 61 |
 | Aspect ratio | about 6:1 | 1.95:1 | run 36 |
 | Plain channels | at most 12 um | station channels 10.032 um, middle channel 4.056 um, end margins 10.176 um | run 36 |
 | Layers | partitions M1–M6, top to M7, M8–M9 power | port and switch routed on M2–M6, top on M2–M7, M8 and M9 power straps of 2 um | sign-off runs 46, 45, 43 |
-| Static IR drop | 0.5% per partition, 1.5% top | port 0.38%; switch 0.45%; top 0.47% on VDD, 0.39% on VSS | sign-off of runs 59 and 61 |
+| Static IR drop | 0.5% per partition, 1.5% top | port 0.38%; switch 0.44% (run 62); top 0.47% on VDD, 0.39% on VSS (run 61) | sign-off of runs 62 and 61 |
 | Scan | eight top chains, balanced | 1,741 to 1,742 flops, 13,932 in all; shifted through the routed netlists | `make check-scan` on run 61 |
 | Cells | about 112,000 placed | port 11,115 (x4), switch 11,681 and top 17,846 of its own with taps (14,033 standard cells) | runs 34, 26, 49 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | CI |
-| Power | | port 60.25 mW, switch 9.84 mW (run 59), the whole block 262.1 mW (run 61) on the workload run (TT) | sign-off of runs 59 and 61 |
+| Power | | port 60.31 mW, switch 9.81 mW (run 62), the whole block 262.1 mW (run 61) on the workload run (TT) | sign-off of runs 62 and 61 |
 | Mutants | 26 of 30, 14 of 20 | port 28 of 30 and 20 of 20, switch 29 of 30 and 20 of 20, top 29 of 30 (the survivors are caught by the white-box bench) | sign-off of run 57; top: CI on `fbe8fd7` |
 
 ## What is closed and what is open
 
 Closed in this landing:
 
-- The `scan_en` port buffer of both partitions and the open port pin of
-  `clk` on the port: carried into the layout by run 59, so the port is
-  signed off and the switch fails nothing but its die-area goal.
-- Hold on the scan enable's tree in the shift mode: the ECO adds delay
-  cells at its root until it meets hold at SS and FF, and the partitions'
-  shift budget for `scan_en` now matches what the top's tree delivers.
-- The top's slew: the ECO's slew mend runs first, on the extracted wiring,
-  and splits nets with several loads too.
-- The M4.W.3 stand-in has run on the top's sign-off DRC (runs 60 and 61):
-  all 502 markers on SRAM supply pins.
-- `runs/signoff.csv` holds the figures of runs 59 (partitions) and 61
-  (top); the chain table is that of the routed top, and `make check-scan`
-  passed on it.
+- The ECO finds the pins that DRT-1231 names: it catches the router's
+  messages as they are written, where it read a log file that held none of
+  them yet. `make signoff` from an empty folder ran through every
+  partition's ECO, views and sign-off (run 62). CI checks the reading on
+  the placed port, with a message that names no cell.
+- The bench checks the first tie into each queue after reset (Interface
+  specification, Transfer rules, rule 3); the arbiter's pointer reset to
+  ones fails it.
 
 Open, and listed in `signoff/pending` where a check judges them:
 
-- Top: the two `tool:` items with own checks standing in, `port_buffers`
-  (`make check-feedthrough`) and the M4.W.3 markers on the SRAM abstracts'
-  supply pins (`make check-sram-markers`). Tried again on runs 60 and 61
-  with signoff 1.6d: both still fail in the command.
+- Port: setup −8.2 ps at SS in run 62 (4 endpoints, `pass_clear` into
+  `ring_out_flit`), a miss that no pending row covers. It came from the
+  in-session second route after DRT-1231 (`2341c3f`). The ECO of
+  `f08a60f` routes in sessions of their own; it has run as probes on run
+  62's port (`runs/twelfth-pass.rst`), whose finished layout passed
+  sign-off, but no `make` run of every level has used it yet.
+- Top: run 63 stands on run 62's port and is not signed off; the top of
+  the current flow needs the port's next run. Its two `tool:` items, with
+  own checks standing in, are `port_buffers` (`make check-feedthrough`) and
+  the M4.W.3 markers on the SRAM abstracts' supply pins
+  (`make check-sram-markers`); both still failed in signoff 1.6d on runs
+  60 and 61.
 - Switch: its die area (2,914.8 um2) and starting utilization (37.8%).
-- The signed-off layout is not what `make` builds from this commit: `make`
-  lays every level out anew with the fixes in their own stages, which has
-  not been run. Runs 59 to 61 are runs 57 and 58 (built at `8f20636`)
-  with one carry round each at `c260e62` (partitions, top run 60) and
-  `297f4ef` (top run 61).
-- The counter write path (`ahb_write_data` into the counters) is the top's
-  worst path before its ECO (−43.8 ps in run 58).
+- The last signed-off layouts (runs 59 and 61) are runs 57 and 58 with
+  carry rounds at `c260e62` and `297f4ef`; `make` does not build them.
+- The counter write path (`ahb_write_data` into the counters) was the
+  top's worst path before its ECO (−43.8 ps in run 58).
 - The scan enable's tree is a chain of buffers that `repair_design` built
-  (2.8 ns of insertion at SS); it meets the 10 ns shift, but a tree would
-  settle sooner.
+  (2.8 ns of insertion at SS in run 61); it meets the 10 ns shift, but a
+  tree would settle sooner.
 - Release 1.0: one `make signoff` from an empty folder on the final commit,
   then `signoff run --release` for each level and the tag.
 - The SRAMs' pin-edge rows are 8 um against 15 um. The strip is 1.95:1
