@@ -60,8 +60,8 @@ run 59 and the top of run 61).
 - Bench: the `observer` run now checks that the first tie into each queue
   after reset goes to the lower-numbered port; with the switch arbiter's
   round-robin pointer reset to ones it fails.
-- CI: `.ci/run` passed on `8d77a76` (10 min 34 s), a clean clone with an
-  empty HOME.
+- CI: `.ci/run` passed on `8d77a76` (10 min 34 s) and on `50456c4`
+  (9 min 42 s), clean clones with an empty HOME.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
