@@ -110,7 +110,11 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 # beside the level's (so that the level's setup still finds the partitions
 # one folder up), repairs it on that extraction, routes it and copies it
 # back. From the second round on, the top repairs setup only by sizes and
-# threshold voltages (flow/whitney_rbr/setup.tcl).
+# threshold voltages (flow/whitney_rbr/setup.tcl). Each round moves the
+# level's 5_3_eco.odb away and only the last round's copy puts it back, so
+# that a make stopped inside a later round finds no target and runs the
+# whole repair again, rather than taking an earlier round's result for the
+# finished one.
 #
 # Run 49's second round (every move) read +8.1 ps and routed to -16.5 ps;
 # side run 51's connection-keeping round read -1.4 ps and routed to +1.1 ps
@@ -126,12 +130,13 @@ ECO_ROUNDS_rbr_port := 2
 # eco_round LEVEL,ROUND
 define eco_round
 rm -rf $(BUILD_ROOT)/$(1)_eco$(2) && mkdir -p $(BUILD_ROOT)/$(1)_eco$(2)
-	cp $(BUILD_ROOT)/$(1)/5_3_eco.odb $(BUILD_ROOT)/$(1)_eco$(2)/5_route.odb
+	mv $(BUILD_ROOT)/$(1)/5_3_eco.odb $(BUILD_ROOT)/$(1)_eco$(2)/5_route.odb
 	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1)_eco$(2) \
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)_eco$(2)/extract.log flow/extract.tcl
 	DESIGN_NAME=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1)_eco$(2) SDC_FILE=$(call sdc_file,$(1)) ECO_ROUND=$(2) ROUTE_THREADS=$(call route_threads,$(1)) \
 	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(1)_eco$(2)/eco.log flow/eco.tcl
-	cp $(BUILD_ROOT)/$(1)_eco$(2)/5_3_eco.odb $(BUILD_ROOT)/$(1)/5_3_eco.odb
+	cp $(BUILD_ROOT)/$(1)_eco$(2)/5_3_eco.odb $(BUILD_ROOT)/$(1)/5_3_eco.odb.part
+	mv $(BUILD_ROOT)/$(1)/5_3_eco.odb.part $(BUILD_ROOT)/$(1)/5_3_eco.odb
 endef
 
 # Stages of one level
