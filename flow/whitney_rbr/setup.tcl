@@ -761,6 +761,94 @@ proc route_middle {edges from to} {
   return {}
 }
 
+# Part a net's loads into those far from its driver and those near it:
+# two groups about the driver and the farthest load, each load in the
+# group of the nearer of the two centres, centres moved to their loads'
+# middle until no load changes group. Returns {{x y} far near}, with the
+# far loads' middle in microns and the two lists of load pins, or {}
+# without a driver or a load. The slew mend's buffer used to take every
+# load to the middle of all of them: in run 65's first top ECO round,
+# net5599 (driver max_length5607, one load beside it on the reset's path
+# into the counters and five 54 um south) got its buffer 46 um south, and
+# the near load's route went down and back, 108 um; the reset paths into
+# the counters then missed setup by 190 ps at SS after the route.
+proc far_sinks {net dbu} {
+  set driver {}
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list $pin $x $y]
+    }
+  }
+  if {$driver eq {} || [llength $loads] == 0} {
+    return {}
+  }
+  lassign $driver dx dy
+  set far_centre {}
+  set best -1
+  foreach load $loads {
+    lassign $load pin x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > $best} {
+      set best $distance
+      set far_centre [list $x $y]
+    }
+  }
+  set near_centre $driver
+  set groups {}
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set far {}
+    set near {}
+    set far_points {}
+    set near_points {}
+    foreach load $loads {
+      lassign $load pin x y
+      lassign $far_centre fx fy
+      lassign $near_centre nx ny
+      if {abs($x - $fx) + abs($y - $fy) < abs($x - $nx) + abs($y - $ny)} {
+        lappend far $pin
+        lappend far_points [list $x $y]
+      } else {
+        lappend near $pin
+        lappend near_points [list $x $y]
+      }
+    }
+    if {[list $far $near] eq $groups} break
+    set groups [list $far $near]
+    set far_centre [points_middle $far_points]
+    # The near group's centre stays weighted to the driver, which it keeps
+    set near_centre [points_middle [concat [list $driver] $near_points]]
+  }
+  if {[llength $far] == 0} {
+    set far {}
+    set far_points {}
+    foreach load $loads {
+      lassign $load pin x y
+      lappend far $pin
+      lappend far_points [list $x $y]
+    }
+    set near {}
+    set far_centre [points_middle $far_points]
+  }
+  lassign $far_centre fx fy
+  return [list [list [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}]] $far $near]
+}
+
+proc points_middle {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
 proc mend_long_wire_slew {{dry_run 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -781,35 +869,24 @@ proc mend_long_wire_slew {{dry_run 0}} {
     if {$db_net eq "NULL" || [$db_net getWire] eq "NULL"} continue
     set terms [concat [$db_net getITerms] [$db_net getBTerms]]
     if {[llength $terms] != 2} {
-      # A net with several loads gets the buffer at the middle of its loads,
-      # which then drives them all, so that the driver sees one pin at the
-      # end of the long wire. In run 58, net5718 (max_length5726, 180.6 um
-      # routed to five loads 53 um away) was 0.3955 ns at SS at sign-off,
-      # and no round repaired it: repair_design stopped with RSZ-0074, and
-      # the slew mend then took only two-pin nets.
-      set sinks {}
-      foreach iterm [$db_net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          lappend sinks [lrange [$iterm getAvgXY] 1 2]
-        }
-      }
+      # A net with several loads gets a buffer at the middle of its far
+      # loads, which then drives them, so that the driver sees one pin at
+      # the end of the long wire. In run 58, net5718 (max_length5726, 180.6
+      # um routed to five loads 53 um away) was 0.3955 ns at SS at
+      # sign-off, and no round repaired it: repair_design stopped with
+      # RSZ-0074, and the slew mend then took only two-pin nets.
+      set sinks [far_sinks $net $dbu]
       if {[llength $sinks] == 0 || [llength [$db_net getBTerms]] > 0} {
         log_step "slew mend: $name has [llength $terms] pins and no sink group, left to repair_design"
         continue
       }
-      set x 0.0
-      set y 0.0
-      foreach sink $sinks {
-        set x [expr {$x + [lindex $sink 0]}]
-        set y [expr {$y + [lindex $sink 1]}]
-      }
-      set location [list [expr {$x / [llength $sinks] / $dbu}] [expr {$y / [llength $sinks] / $dbu}]]
+      lassign $sinks location far near
       if {!$dry_run} {
-        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net -location $location \
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $far -location $location \
           -buffer_name slew_mend_$count -net_name slew_mend_net_$count
       }
-      log_step [format "slew mend: %s, %d loads, buffer at their middle (%.2f, %.2f)" $name \
-        [llength $sinks] {*}$location]
+      log_step [format "slew mend: %s, %d far loads, buffer at their middle (%.2f, %.2f), %d near loads kept on the driver" \
+        $name [llength $far] {*}$location [llength $near]]
       incr count
       continue
     }
