@@ -765,8 +765,13 @@ proc route_middle {edges from to} {
 # two groups about the driver and the farthest load, each load in the
 # group of the nearer of the two centres, centres moved to their loads'
 # middle until no load changes group. Returns {{x y} far near}, with the
-# far loads' middle in microns and the two lists of load pins, or {}
-# without a driver or a load. The slew mend's buffer used to take every
+# point halfway between the driver and the far loads' middle in microns and
+# the two lists of load pins, or {} without a driver or a load. Halfway
+# halves the driver's wire as well as the buffer's: with the buffer at the
+# far loads' middle, run 66's top (_01172_, a scan flop's QN with one load
+# beside it and one 54 um north) had the flop drive the whole wire to a
+# buffer beside its far load, and sign-off read 0.476 ns of slew at SS on
+# that buffer's input, against 0.32. The slew mend's buffer used to take every
 # load to the middle of all of them: in run 65's first top ECO round,
 # net5599 (driver max_length5607, one load beside it on the reset's path
 # into the counters and five 54 um south) got its buffer 46 um south, and
@@ -836,7 +841,9 @@ proc far_sinks {net dbu} {
     set far_centre [points_middle $far_points]
   }
   lassign $far_centre fx fy
-  return [list [list [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}]] $far $near]
+  set x [expr {($fx + $dx) / 2.0 / $dbu}]
+  set y [expr {($fy + $dy) / 2.0 / $dbu}]
+  return [list [list $x $y] $far $near]
 }
 
 proc points_middle {points} {
@@ -869,9 +876,9 @@ proc mend_long_wire_slew {{dry_run 0}} {
     if {$db_net eq "NULL" || [$db_net getWire] eq "NULL"} continue
     set terms [concat [$db_net getITerms] [$db_net getBTerms]]
     if {[llength $terms] != 2} {
-      # A net with several loads gets a buffer at the middle of its far
-      # loads, which then drives them, so that the driver sees one pin at
-      # the end of the long wire. In run 58, net5718 (max_length5726, 180.6
+      # A net with several loads gets a buffer halfway from its driver to
+      # the middle of its far loads, which then drives them, so that the
+      # driver sees one pin partway along the long wire. In run 58, net5718 (max_length5726, 180.6
       # um routed to five loads 53 um away) was 0.3955 ns at SS at
       # sign-off, and no round repaired it: repair_design stopped with
       # RSZ-0074, and the slew mend then took only two-pin nets.
@@ -885,7 +892,7 @@ proc mend_long_wire_slew {{dry_run 0}} {
         insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $far -location $location \
           -buffer_name slew_mend_$count -net_name slew_mend_net_$count
       }
-      log_step [format "slew mend: %s, %d far loads, buffer at their middle (%.2f, %.2f), %d near loads kept on the driver" \
+      log_step [format "slew mend: %s, %d far loads, buffer halfway to their middle (%.2f, %.2f), %d near loads kept on the driver" \
         $name [llength $far] {*}$location [llength $near]]
       incr count
       continue
