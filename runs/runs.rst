@@ -748,3 +748,69 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 
      - twelfth pass
+   * - 64
+     - ``rbr_port``
+     - ``make -j2 signoff`` at ``a5c3ea6`` on run 62's routed partitions; ECO round 1 met DRT-1231 and routed again in a session of its own; cut by a stop in round 2
+     - −6.1 (ECO round 1)
+     - −26.9
+     - +8.6 at FF (ECO round 1)
+     - 
+     - 0 after ECO round 1
+     - 
+     - 
+     - thirteenth pass
+   * - 64
+     - ``rbr_switch``
+     - same ``make``: ECO in one route session, a database equal to run 62's
+     - +7.4 (ECO)
+     - 0.0
+     - +13.1 at FF (ECO)
+     - 
+     - 0
+     - 
+     - 
+     - thirteenth pass
+   * - 65
+     - ``rbr_port``
+     - ECO round 2 on run 64's round 1 (``eco_round`` commands), then ``make -j2 gds abstract``; SIGNOFF PASS
+     - +10.0 (sign-off)
+     - 0.0
+     - +8.0 at FF (sign-off)
+     - 
+     - 0
+     - 10,983
+     - 4,695.6
+     - thirteenth pass
+   * - 65
+     - ``rbr_switch``
+     - sign-off of run 64's switch (layout as run 62's); SIGNOFF OPEN on the die-area goal
+     - +8.5 (sign-off)
+     - 0.0
+     - +13.1 at FF (sign-off)
+     - 
+     - 0
+     - 10,966
+     - 2,914.8
+     - thirteenth pass
+   * - 65
+     - ``whitney_rbr``
+     - same ``make`` (``681d0ba``), the top on run 65's port; ECO round 1 ended at −190.2 ps (slew mend's detour on net5599); stopped in round 2
+     - −190.2 (ECO round 1)
+     - −42,419.7
+     - +6.2 at FF (ECO round 1)
+     - 
+     - 0 after ECO round 1
+     - 
+     - 
+     - thirteenth pass
+   * - 66
+     - ``whitney_rbr``
+     - ``make -j2 gds abstract`` at ``d7a03c4`` from the floorplan; three ECO rounds; SIGNOFF FAIL on slew (10 pins at SS) and the record's cell area, OPEN on the two ``tool:`` rows and ``levels``
+     - +0.05 (sign-off)
+     - 0.0
+     - +7.6 at FF (sign-off)
+     - 
+     - 0
+     - 13,351
+     - 36,995
+     - thirteenth pass

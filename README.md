@@ -13,108 +13,98 @@ counters.
 
 ![Routed top](doc/images/whitney_rbr_routed.png)
 
-The routed top of run 61 (268.5 x 137.8 um, partitions shown as their
-abstracts, image from `flow/image.tcl`). The routed port and switch of run
-62 are in doc/images/rbr_port_routed.png and doc/images/rbr_switch_routed.png.
+The routed top of run 66 (268.5 x 137.8 um, partitions shown as their
+abstracts, image from `flow/image.tcl`). The routed port of run 65 and the
+switch of run 62 (the same layout in runs 64 and 65) are in
+doc/images/rbr_port_routed.png and doc/images/rbr_switch_routed.png.
 
 ## Status
 
-Twelfth pass, partition figures from run 62: `make -j2 signoff` from an
-empty build folder at commit `2341c3f`. **The design is not signed off.
-The port of run 62 misses setup by 8.2 ps at sign-off, the switch is OPEN
-on its die-area goal alone, and the top of the current flow (run 63) has
-not been signed off.** The last signed-off layouts, runs 59 (port SIGNOFF
-PASS) and 61 (top SIGNOFF OPEN on two `tool:` rows), are runs 57 and 58
-carried by ECO rounds outside the flow; `make` does not build them, and
-their figures below name their runs. See `runs/twelfth-pass.rst`,
-`runs/runs.rst` and `runs/signoff.csv` (the switch of run 62, the port of
-run 59 and the top of run 61).
+Thirteenth pass: the flow of `f08a60f` on, made by `make` on every level
+(runs 64 to 66; `runs/thirteenth-pass.rst`). **The design is not signed
+off.** The port passes, the switch is OPEN on its die-area goal alone, and
+the top fails on the slew limit at 10 pins. Figures: port run 65, switch
+runs 62 and 65 (one layout), top run 66, signoff 1.6d, layouts from
+commits `a5c3ea6` (partitions) and `d7a03c4` (top); `runs/signoff.csv`
+holds these runs' figures.
 
-- `make signoff` of `b919763` stopped in the port's ECO: the router
-  stopped on a pin without an access point (DRT-1231), and the ECO looked
-  for the pin's name in its session's log file, which OpenROAD had not yet
-  written. The ECO now catches the router's messages as they are written
-  (`2341c3f`), and CI checks that reading (`make check-route-access`).
-- Ring port (run 62, signoff 1.6d): SIGNOFF FAIL on `slack` alone, 28
-  checks passed. **Setup −8.2 ps at SS** (`pass_clear` to
-  `ring_out_flit[58]`, 4 of 5,196 endpoints, TNS −13.9 ps), hold +7.5 ps at
-  FF, 60.31 mW, IR drop 0.38%, DRC and LVS clean. Each of its two ECO
-  rounds met DRT-1231 on an SE pin of an untouched scan register; the
-  second detailed route in the same session rerouted every net, and the
-  second round's route lost the setup that its repair had met.
-- The ECO of this landing routes in sessions of its own
-  (`flow/eco_route.tcl`): a session that meets DRT-1231 names the cells,
-  and the next takes only their nets' wires off and routes again from the
-  same database (`f08a60f`). As a probe on run 62's port round-2 input it
-  routed clean from 163 violations in 24 min at 8 threads (run 62: from
-  7,558 in 91 min), and the finished probe layout passed the port's
-  sign-off from a scratch folder: setup +6.3 ps, hold +8.9 ps. `make` has
-  not yet run it on every level.
-- Transfer switch (run 62): SIGNOFF OPEN, 27 checks passed, open only on
-  the die-area goal (2,914.8 um2 against 2,350). Setup +8.5 ps, hold
-  +13.1 ps, 9.81 mW, IR drop 0.44%; no DRT-1231 in its ECO.
-- Top (run 63, on run 62's partitions): no DRT-1231 in its first ECO
-  round (setup +13.6 ps, hold +3.4 ps); stopped in its second round to free
-  the machine, since it stands on a port that must be laid out again. Not
-  signed off.
-- Bench: the `observer` run now checks that the first tie into each queue
-  after reset goes to the lower-numbered port; with the switch arbiter's
-  round-robin pointer reset to ones it fails.
-- CI: `.ci/run` passed on `8d77a76` (10 min 34 s) and on `50456c4`
-  (9 min 42 s), clean clones with an empty HOME.
+- Ring port (run 65): **SIGNOFF PASS**, 29 checks passed. Setup +10.0 ps
+  at SS, hold +8.0 ps at FF, 60.32 mW, IR drop 0.38%, DRC and LVS clean.
+  Its first ECO round met DRT-1231 on `u_queue.write_flit[8]`'s SE pin;
+  the second route session took that cell's 5 nets off and routed clean
+  from 481 violations in 23 min (run 64).
+- Transfer switch (runs 62 and 65): SIGNOFF OPEN, 27 checks passed, open
+  only on the die-area goal (2,914.8 um2 against 2,350). Setup +8.5 ps,
+  hold +13.1 ps, 9.81 mW, IR drop 0.44%.
+- Top (run 66): **SIGNOFF FAIL** on `electrical` (slew: 10 pins over
+  0.32 ns at SS, worst 0.476 ns at `slew_mend_07083/A`; 2 at TT) and on
+  `record` (cell area against run 61's recorded figure, since recorded
+  anew); OPEN on the two `tool:` rows and on `levels` (the switch). Setup
+  +0.05 ps at SS, hold +7.6 ps at FF, 262.3 mW, IR drop 0.47%.
+- The first top of this pass (run 65) ended its first ECO round at
+  −190.2 ps: the slew mend had put a buffer for net5599 at the middle of
+  all its loads, 46 um from a load beside the driver on the reset's path
+  into the counters. `d7a03c4` buffers only the far loads (run 66); the
+  slew misses of run 66 come from that rule, where the far group is one
+  load and the buffer went beside it. `235bc5b` puts the buffer halfway
+  from the driver to the far loads; run 67, the top at that commit, was
+  started with this landing and has no result in it.
+- `make` stopped inside a later ECO round took the first round's database
+  for its target; each round now moves it away (`681d0ba`).
+- CI: see the line below the table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | run 62 (`make`): port **setup −8.2 ps (miss)**, hold +7.5 ps; switch setup +8.5 ps, hold +13.1 ps. Runs 59 and 61 (carried, not built by `make`): port +7.8/+5.2 ps, switch +10.2/+13.4 ps, top +18.3/+7.9 ps, flat +18.3/+7.9 ps | sign-off of runs 62, 59 and 61; flat timing of run 61 |
-| Clock, shift | 10 ns | run 62: port +2,344/+7.5 ps, switch +2,546/+13.1 ps with `scan_en` timed; runs 59 and 61: every level met setup and hold, flat shift hold +7.9 ps, `scan_en` hold +30.0 ps | sign-off of runs 62, 59 and 61; flat timing of run 61 |
+| Clock, func | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps | port setup +10.0 ps, hold +8.0 ps (run 65); switch +8.5/+13.1 ps (runs 62, 65); top +0.05/+7.6 ps (run 66); flat 0.0/+7.6 ps, and one partition budget over: `u_port_lcw`'s `ig_inhibit` input 344.9 ps outside against 300 (slack +94.2 ps) | sign-off of runs 65 and 66; flat timing of run 66 |
+| Clock, shift | 10 ns | `scan_en` timed: port +2,340/+8.0 ps, switch +2,546/+13.1 ps, top +4,149/+7.6 ps; flat +3,170.6/+7.6 ps | sign-off of runs 65 and 66; flat timing of run 66 |
 | Port payload | 272 Gb/s each port | 272.0 Gb/s, slowest port | bench `workload` |
 | Transfers | 4 flits per cycle | 4.000 | bench `workload` |
 | Through latency | at most 4 cycles | 3 | bench `latency` |
 | Transfer latency | at most 13 cycles | 10 | bench `latency` |
 | Starting utilization | port 54%, switch 50% | port 54.1%; switch 37.8%, whose crossbar does not route globally at 50% | floorplan check, runs 23 and 24 |
-| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; switch 2,914.8; top 36,995 (268.536 x 137.766 um) | sign-off of runs 62 and 61 |
+| Die area | port 4,800, switch 2,350, top 37,000 um2 | port 4,695.6; **switch 2,914.8 (open)**; top 36,995 (268.536 x 137.766 um) | sign-off of runs 65 and 66 |
 | Aspect ratio | about 6:1 | 1.95:1 | run 36 |
 | Plain channels | at most 12 um | station channels 10.032 um, middle channel 4.056 um, end margins 10.176 um | run 36 |
 | Layers | partitions M1–M6, top to M7, M8–M9 power | port and switch routed on M2–M6, top on M2–M7, M8 and M9 power straps of 2 um | sign-off runs 46, 45, 43 |
-| Static IR drop | 0.5% per partition, 1.5% top | port 0.38%; switch 0.44% (run 62); top 0.47% on VDD, 0.39% on VSS (run 61) | sign-off of runs 62 and 61 |
-| Scan | eight top chains, balanced | 1,741 to 1,742 flops, 13,932 in all; shifted through the routed netlists | `make check-scan` on run 61 |
+| Static IR drop | 0.5% per partition, 1.5% top | port 0.38%; switch 0.44%; top 0.47% on VDD, 0.39% on VSS | sign-off of runs 65 and 66 |
+| Scan | eight top chains, balanced | 1,741 to 1,742 flops, 13,932 in all; shifted through the routed netlists | `make check-scan` on run 66 |
 | Cells | about 112,000 placed | port 11,115 (x4), switch 11,681 and top 17,846 of its own with taps (14,033 standard cells) | runs 34, 26, 49 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | CI |
-| Power | | port 60.31 mW, switch 9.81 mW (run 62), the whole block 262.1 mW (run 61) on the workload run (TT) | sign-off of runs 62 and 61 |
+| Power | | port 60.32 mW, switch 9.81 mW, the whole block 262.3 mW on the workload run (TT) | sign-off of runs 65 and 66 |
 | Mutants | 26 of 30, 14 of 20 | port 28 of 30 and 20 of 20, switch 29 of 30 and 20 of 20, top 29 of 30 (the survivors are caught by the white-box bench) | sign-off of run 57; top: CI on `fbe8fd7` |
 
 ## What is closed and what is open
 
 Closed in this landing:
 
-- The ECO finds the pins that DRT-1231 names: it catches the router's
-  messages as they are written, where it read a log file that held none of
-  them yet. `make signoff` from an empty folder ran through every
-  partition's ECO, views and sign-off (run 62). CI checks the reading on
-  the placed port, with a message that names no cell.
-- The bench checks the first tie into each queue after reset (Interface
-  specification, Transfer rules, rule 3); the arbiter's pointer reset to
-  ones fails it.
+- `make` of the current flow, with the ECO's route in sessions of its
+  own, runs through every level's ECO, views and sign-off. The port that it
+  builds passes sign-off (run 65).
+- A `make` stopped inside a later ECO round runs the whole repair again.
 
 Open, and listed in `signoff/pending` where a check judges them:
 
-- Port: setup −8.2 ps at SS in run 62 (4 endpoints, `pass_clear` into
-  `ring_out_flit`), a miss that no pending row covers. It came from the
-  in-session second route after DRT-1231 (`2341c3f`). The ECO of
-  `f08a60f` routes in sessions of their own; it has run as probes on run
-  62's port (`runs/twelfth-pass.rst`), whose finished layout passed
-  sign-off, but no `make` run of every level has used it yet.
-- Top: run 63 stands on run 62's port and is not signed off; the top of
-  the current flow needs the port's next run. Its two `tool:` items, with
-  own checks standing in, are `port_buffers` (`make check-feedthrough`) and
-  the M4.W.3 markers on the SRAM abstracts' supply pins
-  (`make check-sram-markers`); both still failed in signoff 1.6d on runs
-  60 and 61.
+- Top: slew over the limit at 10 pins at SS in run 66 (`electrical`), a
+  miss that no pending row covers; `235bc5b` is meant to mend it and has
+  not yet run to sign-off. Setup at SS is +0.05 ps, no margin.
+- Flat timing of run 66 (`make flat-timing`) fails one partition budget:
+  `u_port_lcw`'s `ig_inhibit` input has 344.9 ps outside the port against
+  its 300 ps (slack +94.2 ps); its driver `ig_inhibit_q[2]` is one of the
+  nets that the slew mend buffered at the far end.
+- Top: the two `tool:` items, with own checks standing in:
+  `port_buffers` (`make check-feedthrough`, 1,710 of 1,710 ports on a
+  partition port buffer) and the 502 M4.W.3 markers on the SRAM
+  abstracts' supply pins (`make check-sram-markers`, all 502 on supply
+  pins); both still fail in signoff 1.6d on run 66.
 - Switch: its die area (2,914.8 um2) and starting utilization (37.8%).
-- The last signed-off layouts (runs 59 and 61) are runs 57 and 58 with
-  carry rounds at `c260e62` and `297f4ef`; `make` does not build them.
-- The counter write path (`ahb_write_data` into the counters) was the
-  top's worst path before its ECO (−43.8 ps in run 58).
+- The counter write path (`ahb_write_data` into the counters) is the
+  top's worst path: −64.8 ps before its ECO in run 66, +0.05 ps at
+  sign-off.
+- The ECO's closing report is made in the route session on constraints
+  read before the route, and read −22.4 ps where the next round's
+  extraction of the same database read −6.3 ps (run 66); not looked into.
+- Why the router finds no access point for a pin in an ECO's first route
+  session was not found; the ECO routes again without those nets' wires.
 - The scan enable's tree is a chain of buffers that `repair_design` built
   (2.8 ns of insertion at SS in run 61); it meets the 10 ns shift, but a
   tree would settle sooner.
