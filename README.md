@@ -51,7 +51,8 @@ holds these runs' figures.
   started with this landing and has no result in it.
 - `make` stopped inside a later ECO round took the first round's database
   for its target; each round now moves it away (`681d0ba`).
-- CI: see the line below the table.
+- CI: `.ci/run` passed on `5414483` (12 min 47 s), a clean clone with an
+  empty HOME.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
