@@ -696,8 +696,43 @@ proc routed_points {wire} {
   return $edges
 }
 
+# Split each straight edge of a route at the points of the route that lie
+# on it. A branch of a net with several loads starts in the middle of
+# another path's segment, and without the split the two paths share no
+# point and the search below finds no path between them.
+proc split_at_points {edges} {
+  set points [dict create]
+  foreach point $edges {
+    dict set points $point 1
+  }
+  set points [dict keys $points]
+  set split {}
+  foreach {a b} $edges {
+    lassign $a ax ay
+    lassign $b bx by
+    set inside {}
+    foreach point $points {
+      lassign $point px py
+      if {$ax == $bx && $px == $ax && $py > min($ay, $by) && $py < max($ay, $by)} {
+        lappend inside [list [expr {abs($py - $ay)}] $point]
+      } elseif {$ay == $by && $py == $ay && $px > min($ax, $bx) && $px < max($ax, $bx)} {
+        lappend inside [list [expr {abs($px - $ax)}] $point]
+      }
+    }
+    set last $a
+    foreach entry [lsort -integer -index 0 $inside] {
+      set point [lindex $entry 1]
+      lappend split $last $point
+      set last $point
+    }
+    lappend split $last $b
+  }
+  return $split
+}
+
 # The point halfway along the routed path between two locations, in DBU
 proc route_middle {edges from to} {
+  set edges [split_at_points $edges]
   set links [dict create]
   foreach {a b} $edges {
     set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
@@ -843,7 +878,7 @@ proc far_sinks {net dbu} {
   lassign $far_centre fx fy
   set x [expr {($fx + $dx) / 2.0 / $dbu}]
   set y [expr {($fy + $dy) / 2.0 / $dbu}]
-  return [list [list $x $y] $far $near]
+  return [list [list $x $y] $far $near $driver [list [expr {round($fx)}] [expr {round($fy)}]]]
 }
 
 proc points_middle {points} {
@@ -887,13 +922,28 @@ proc mend_long_wire_slew {{dry_run 0}} {
         log_step "slew mend: $name has [llength $terms] pins and no sink group, left to repair_design"
         continue
       }
-      lassign $sinks location far near
+      # The buffer goes to the middle of the routed path from the driver to
+      # the far loads' middle, and halfway between them in a straight line
+      # only where the route gives no path. In run 67's first top ECO round
+      # the straight halfway point of _01172_ (a flop in the middle channel
+      # at y 55, its far load at y 109) lay inside u_port_gccw, and
+      # legalization set the buffer back beside the far load (y 108.5);
+      # that of _00005_ went back beside the flop (y 55.4). The route goes
+      # round the partition, and its middle lies in a channel with rows.
+      lassign $sinks location far near driver far_centre
+      set middle [route_middle [routed_points [$db_net getWire]] $driver $far_centre]
+      set along "in a line"
+      if {$middle ne ""} {
+        lassign $middle x y length
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set along [format "along %.1f um of route" [expr {$length / double($dbu)}]]
+      }
       if {!$dry_run} {
         insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $far -location $location \
           -buffer_name slew_mend_$count -net_name slew_mend_net_$count
       }
-      log_step [format "slew mend: %s, %d far loads, buffer halfway to their middle (%.2f, %.2f), %d near loads kept on the driver" \
-        $name [llength $far] {*}$location [llength $near]]
+      log_step [format "slew mend: %s, %d far loads, buffer halfway to their middle %s (%.2f, %.2f), %d near loads kept on the driver" \
+        $name [llength $far] $along {*}$location [llength $near]]
       incr count
       continue
     }
