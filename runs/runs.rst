@@ -814,3 +814,14 @@ placed instance, taps included. A record of each run is beside this table.
      - 13,351
      - 36,995
      - thirteenth pass
+   * - 67
+     - ``whitney_rbr``
+     - ``make -j2 gds abstract`` at ``235bc5b`` from the floorplan; ECO round 1 ended at −31.3 ps, its straight-halfway mends legalized back to the ends; stopped in round 2 by the landing
+     - −31.3 (ECO round 1)
+     - −976.7
+     - +5.3 at FF (ECO round 1)
+     - 
+     - 0 after ECO round 1
+     - 
+     - 
+     - thirteenth pass

@@ -207,9 +207,25 @@ loads' middle, which halves the driver's wire as well as the buffer's, as
 the two-pin mend does along the route. A dry run of the mend on run 66's
 routed top (``mend_long_wire_slew 1``) places ``_01172_``'s buffer at
 (209.65, 81.81) and net5599's at (205.27, 82.14), with ``max_length5606``
-still on its driver. Run 67 (``make -j2 gds abstract`` at that commit,
-the top from its floorplan) was started with this landing and has no
-result in it.
+still on its driver.
+
+Run 67 (``make -j2 gds abstract`` at that commit, the top from its
+floorplan; every stage before the ECO gave run 66's figures) ended its
+first ECO round at −31.3 ps of setup and +5.3 ps of hold (196 cells, 48
+slew mends, one route session, 19.3 min), and its second round mended
+``_01172_`` again. The straight halfway point of the first round's buffer
+lay inside ``u_port_gccw`` (the flop in the middle channel at y 55, its
+far load at y 109), and legalization set the buffer back beside the far
+load (y 108.5); that of ``_00005_`` went back beside its flop (y 55.4).
+``a6202b1`` puts the buffer at the middle of the routed path from the
+driver to the far loads' middle, as the two-pin mend does, and splits the
+route where a branch meets a segment, without which no path was found on
+a net with several loads. A dry run on the routed top of runs 66 and 67
+places all 47 mends along their routes: ``_01172_`` at (258.63, 81.99),
+east of ``u_port_gccw``; ``_00005_`` at (103.26, 87.52) and net5599 at
+(164.13, 100.58), in the station channels. Run 67 was stopped in its
+second ECO round by this landing; ``a6202b1`` has not run beyond the dry
+run.
 
 The own checks on runs 65 and 66 (``make white-box check-reset
 check-floorplan check-scan check-targets check-feedthrough
@@ -233,8 +249,12 @@ What is open
 ------------
 
 - The top of run 66 misses the slew limit at 10 pins at SS (worst 0.476
-  ns), from the slew mend of ``d7a03c4``; ``235bc5b`` is meant to mend it
-  and has not run to sign-off. Its setup at SS is +0.05 ps.
+  ns), from the slew mend of ``d7a03c4``; ``235bc5b`` did not mend it
+  (run 67), and ``a6202b1`` has run only as a dry run. Its setup at SS is
+  +0.05 ps.
+- The slew mend lives in ``flow/whitney_rbr/setup.tcl``, which every top
+  stage reads, so each change to it lays the top out again from its
+  floorplan (25 min before the ECO) though only the ECO uses it.
 - Flat timing fails the budget of ``u_port_lcw``'s ``ig_inhibit`` input
   (344.9 ps against 300 ps) on run 66.
 - The record check failed on the top's cell area against run 61's

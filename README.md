@@ -21,7 +21,7 @@ doc/images/rbr_port_routed.png and doc/images/rbr_switch_routed.png.
 ## Status
 
 Thirteenth pass: the flow of `f08a60f` on, made by `make` on every level
-(runs 64 to 66; `runs/thirteenth-pass.rst`). **The design is not signed
+(runs 64 to 67; `runs/thirteenth-pass.rst`). **The design is not signed
 off.** The port passes, the switch is OPEN on its die-area goal alone, and
 the top fails on the slew limit at 10 pins. Figures: port run 65, switch
 runs 62 and 65 (one layout), top run 66, signoff 1.6d, layouts from
@@ -46,9 +46,13 @@ holds these runs' figures.
   all its loads, 46 um from a load beside the driver on the reset's path
   into the counters. `d7a03c4` buffers only the far loads (run 66); the
   slew misses of run 66 come from that rule, where the far group is one
-  load and the buffer went beside it. `235bc5b` puts the buffer halfway
-  from the driver to the far loads; run 67, the top at that commit, was
-  started with this landing and has no result in it.
+  load and the buffer went beside it. `235bc5b` put the buffer halfway
+  from the driver to the far loads in a straight line, which fell inside
+  a partition on the nets that missed, and legalization set the buffers
+  back to the ends (run 67, ECO round 1 −31.3 ps, stopped by this
+  landing). `a6202b1` puts it at the middle of the route to the far
+  loads; it has run only as a dry run on the routed top, which places all
+  47 mends along their routes.
 - `make` stopped inside a later ECO round took the first round's database
   for its target; each round now moves it away (`681d0ba`).
 - CI: `.ci/run` passed on `5414483` (12 min 47 s), a clean clone with an
@@ -86,8 +90,11 @@ Closed in this landing:
 Open, and listed in `signoff/pending` where a check judges them:
 
 - Top: slew over the limit at 10 pins at SS in run 66 (`electrical`), a
-  miss that no pending row covers; `235bc5b` is meant to mend it and has
-  not yet run to sign-off. Setup at SS is +0.05 ps, no margin.
+  miss that no pending row covers; `a6202b1` is meant to mend it and has
+  not yet run beyond a dry run. Setup at SS is +0.05 ps, no margin.
+- The top's slew mend lives in `flow/whitney_rbr/setup.tcl`, which every
+  top stage reads, so a change to it lays the top out again from its
+  floorplan though only the ECO uses it.
 - Flat timing of run 66 (`make flat-timing`) fails one partition budget:
   `u_port_lcw`'s `ig_inhibit` input has 344.9 ps outside the port against
   its 300 ps (slack +94.2 ps); its driver `ig_inhibit_q[2]` is one of the
