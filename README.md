@@ -55,8 +55,8 @@ holds these runs' figures.
   47 mends along their routes.
 - `make` stopped inside a later ECO round took the first round's database
   for its target; each round now moves it away (`681d0ba`).
-- CI: `.ci/run` passed on `5414483` (12 min 47 s), a clean clone with an
-  empty HOME.
+- CI: `.ci/run` passed on `5414483` (12 min 47 s) and on `dc1cb63` (12 min
+  36 s), clean clones with an empty HOME.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
