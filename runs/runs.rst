@@ -825,3 +825,14 @@ placed instance, taps included. A record of each run is beside this table.
      - 
      - 
      - thirteenth pass
+   * - 68
+     - ``whitney_rbr``
+     - ``make -j2 gds abstract`` at ``dc1cb63`` (``a6202b1``'s mend) from the floorplan; 47 mends along their routes; stopped by the landing in ECO round 2
+     - −51.1 (ECO round 1)
+     - −2,293.7
+     - +5.9 at FF (ECO round 1)
+     - 
+     - 0 after ECO round 1
+     - 
+     - 
+     - thirteenth pass

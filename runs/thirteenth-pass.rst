@@ -224,8 +224,17 @@ a net with several loads. A dry run on the routed top of runs 66 and 67
 places all 47 mends along their routes: ``_01172_`` at (258.63, 81.99),
 east of ``u_port_gccw``; ``_00005_`` at (103.26, 87.52) and net5599 at
 (164.13, 100.58), in the station channels. Run 67 was stopped in its
-second ECO round by this landing; ``a6202b1`` has not run beyond the dry
-run.
+second ECO round to start run 68.
+
+Run 68 (``make -j2 gds abstract`` at ``dc1cb63``, the top from its
+floorplan, stages before the ECO as in run 66) placed all 47 first-round
+mends along their routes as in the dry run (``_01172_`` at (258.63,
+81.99), ``_00005_`` at (103.26, 87.52)). Its first round routed clean in
+one session and ended with a closing report of −51.1 ps of setup and
++5.9 ps of hold, on the counter write path (``ahb_write_data[1]`` into
+``count[2][161]``, 154.0 ps in ``wire5409``). The second round's mend took
+no further net (0 buffers). The run was stopped by this landing at the
+start of its second round; ``a6202b1`` has no sign-off.
 
 The own checks on runs 65 and 66 (``make white-box check-reset
 check-floorplan check-scan check-targets check-feedthrough
@@ -250,7 +259,8 @@ What is open
 
 - The top of run 66 misses the slew limit at 10 pins at SS (worst 0.476
   ns), from the slew mend of ``d7a03c4``; ``235bc5b`` did not mend it
-  (run 67), and ``a6202b1`` has run only as a dry run. Its setup at SS is
+  (run 67), and ``a6202b1`` has run one ECO round (run 68, −51.1 ps in
+  the round's closing report) and no sign-off. Its setup at SS is
   +0.05 ps.
 - The slew mend lives in ``flow/whitney_rbr/setup.tcl``, which every top
   stage reads, so each change to it lays the top out again from its

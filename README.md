@@ -21,7 +21,7 @@ doc/images/rbr_port_routed.png and doc/images/rbr_switch_routed.png.
 ## Status
 
 Thirteenth pass: the flow of `f08a60f` on, made by `make` on every level
-(runs 64 to 67; `runs/thirteenth-pass.rst`). **The design is not signed
+(runs 64 to 68; `runs/thirteenth-pass.rst`). **The design is not signed
 off.** The port passes, the switch is OPEN on its die-area goal alone, and
 the top fails on the slew limit at 10 pins. Figures: port run 65, switch
 runs 62 and 65 (one layout), top run 66, signoff 1.6d, layouts from
@@ -51,8 +51,9 @@ holds these runs' figures.
   a partition on the nets that missed, and legalization set the buffers
   back to the ends (run 67, ECO round 1 −31.3 ps, stopped by this
   landing). `a6202b1` puts it at the middle of the route to the far
-  loads; it has run only as a dry run on the routed top, which places all
-  47 mends along their routes.
+  loads; in run 68 it placed all 47 first-round mends along their routes
+  and the first ECO round closed at −51.1 ps on the counter write path;
+  the run was stopped by this landing, with no sign-off.
 - `make` stopped inside a later ECO round took the first round's database
   for its target; each round now moves it away (`681d0ba`).
 - CI: `.ci/run` passed on `5414483` (12 min 47 s) and on `dc1cb63` (12 min
@@ -91,7 +92,7 @@ Open, and listed in `signoff/pending` where a check judges them:
 
 - Top: slew over the limit at 10 pins at SS in run 66 (`electrical`), a
   miss that no pending row covers; `a6202b1` is meant to mend it and has
-  not yet run beyond a dry run. Setup at SS is +0.05 ps, no margin.
+  run one ECO round (run 68), no sign-off. Setup at SS is +0.05 ps, no margin.
 - The top's slew mend lives in `flow/whitney_rbr/setup.tcl`, which every
   top stage reads, so a change to it lays the top out again from its
   floorplan though only the ECO uses it.
